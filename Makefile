@@ -137,18 +137,31 @@ $(OUT)/final.odb: $(OUT)/final.stamp
 
 # SIGN-OFF
 # The whole sign-off run, then every check of the project's own. Each runs even when an earlier
-# one fails, and the target fails if any did.
-# The clock checks read the sign-off run's extracted parasitics of each corner.
+# one fails, and the target fails if any did. The checks that need no sign-off output run one
+# after another beside the sign-off run, each into a log of its own that is shown when both end;
+# the clock checks read the sign-off run's extracted parasitics of each corner, so they come last.
 SIGNOFF_PARASITICS = $(if $(SIGNOFF_OUT),$(SIGNOFF_OUT),build/signoff/$(DESIGN))/parasitics
-OWN_CHECKS ?= check-floorplan check-layout check-tm2 scan-sim xsim test-checks test-scan-sim test-xsim
+OWN_CHECKS_BESIDE ?= check-floorplan check-tm2 scan-sim xsim test-checks test-scan-sim test-xsim
+OWN_CHECKS_AFTER ?= check-layout
+OWN_CHECK_ARGS = CHECK_ODB=$(OUT)/final.odb LAYOUT_ODB=$(OUT)/final.odb \
+  SPEF_SLOW=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef SPEF_TYP=$(SIGNOFF_PARASITICS)/typ_1p20V_25C.spef \
+  SPEF_FAST=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef \
+  SCAN_NETLIST=$(OUT)/final.v XSIM_NETLIST=$(OUT)/final.v
+OWN_LOGS = $(OUT)/logs/own_checks
 signoff: $(OUT)/final.odb
-	@status=0; \
+	@status=0; rm -rf $(OWN_LOGS); mkdir -p $(OWN_LOGS); \
+	( for check in $(OWN_CHECKS_BESIDE); do \
+	    $(MAKE) --no-print-directory $$check $(OWN_CHECK_ARGS) > $(OWN_LOGS)/$$check.log 2>&1; \
+	    echo $$? > $(OWN_LOGS)/$$check.status; \
+	  done ) & beside=$$!; \
 	signoff run signoff/$(DESIGN).toml -D flow=$(OUT) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) $(if $(RECORD),--record) || status=1; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check CHECK_ODB=$(OUT)/final.odb LAYOUT_ODB=$(OUT)/final.odb \
-	    SPEF_SLOW=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef SPEF_TYP=$(SIGNOFF_PARASITICS)/typ_1p20V_25C.spef \
-	    SPEF_FAST=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef \
-	    SCAN_NETLIST=$(OUT)/final.v XSIM_NETLIST=$(OUT)/final.v || status=1; \
+	wait $$beside; \
+	for check in $(OWN_CHECKS_BESIDE); do \
+	  echo "== $$check"; cat $(OWN_LOGS)/$$check.log; \
+	  if [ "$$(cat $(OWN_LOGS)/$$check.status 2>/dev/null)" != 0 ]; then echo "== $$check FAILED"; status=1; fi; \
+	done; \
+	for check in $(OWN_CHECKS_AFTER); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check $(OWN_CHECK_ARGS) || { echo "== $$check FAILED"; status=1; }; \
 	done; \
 	exit $$status
 

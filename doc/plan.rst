@@ -422,9 +422,14 @@ After the builder, the flow mends the wires that are still long:
   branches, so its net can carry up to 32 sinks. Such nets are split by place into groups of 8.
 - A driver whose slowest sink is over 150 ps at the slow corner on estimated wires becomes a
   ``sg13g2_buf_16``.
-- The repeaters make the far branches later than the builder planned. Each leaf whose earliest
-  register is more than 0.6 ns ahead of the latest register of its clock, at the slow corner on
-  estimated wires, gets a ``sg13g2_buf_4`` in front of its buffer, in up to three rounds.
+- The repeaters make the far branches later than the builder planned. Each flop whose clock
+  pin is more than 0.5 ns ahead of the arrival that 99% of its clock's flops reach, at the slow
+  corner on estimated wires, gets a ``sg13g2_buf_4`` in front of it (in front of its leaf buffer
+  where every load of the leaf is such a flop), in up to three rounds. Only flop clock pins are
+  measured and padded. The first build measured every register clock pin, clock gates and
+  macros included, against the latest one: a few late outliers then delayed nearly every leaf,
+  pads stacked on the gate trees, and 6,771 pads raised the mean insertion by about 0.3 ns
+  without cutting the skew (0.944 ns at the slow corner on extracted wires).
 
 Budget
 ^^^^^^
@@ -621,7 +626,11 @@ synthesis and scan reports.
   the macros.
 
 The outline is fixed at RTL freeze from the measured cell area and does not change afterwards,
-for the ECO either.
+for the ECO either: the floorplan stage sets the die height of 1,345.68 um, and the floorplan
+check compares it. Cells added by RTL changes after the freeze (the header sample of each request
+slot) raise the utilization at scan replacement above 0.50; the check holds it at most 0.55. An
+earlier flow derived the outline again from each build's cell area, which grew the die to
+4,082.40 x 1,360.80 um after the header sample and broke the specification's die area.
 
 The RTL is frozen at commit ``b64c102`` ("Engine: a pending key for each request slot"). From
 there on an RTL change needs a reason from a report, a review or a failing test. At that commit

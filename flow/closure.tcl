@@ -32,9 +32,22 @@ report_clock_slack ${output}_before
 file delete -force [report_file $output.steps.rpt]
 set figures [step_figures]
 
+# The functional SDC holds test_mode and scan_en low, so their nets are constant there and a
+# fanout over the limit on them shows only with the two free, as in the shift mode. A clock gate
+# cloned by placement repair gave one scan enable buffer a ninth load on the first build.
+set test_ports [get_ports [list test_mode $scan_enable_port]]
+proc test_fanout_violations {} {
+  unset_case_analysis $::test_ports
+  set count [sta::max_fanout_violation_count]
+  set_case_analysis 0 $::test_ports
+  return $count
+}
+set test_fanout [test_fanout_violations]
+puts "closure: $test_fanout pins over the fanout limit with the test controls free"
+
 # A round that finds nothing to mend passes the database on unchanged.
 if {[dict get $figures setup_wns] >= 0 && [dict get $figures hold_wns] >= 0 &&
-    [dict get $figures slew] == 0 && [dict get $figures capacitance] == 0} {
+    [dict get $figures slew] == 0 && [dict get $figures capacitance] == 0 && $test_fanout == 0} {
   puts "closure: nothing to repair on the extracted wires"
   write_db [stage_file $output.odb]
   exit
@@ -58,16 +71,16 @@ repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
 set figures [check_step $output antenna_diodes $figures]
 
 # The functional SDC holds test_mode low, so the key clear nets are constant there and placement
-# left them unbuffered. They switch when test mode is entered, so slew and load are repaired with
-# test_mode free, on the extracted wires.
-unset_case_analysis [get_ports test_mode]
+# left them unbuffered. They switch when test mode is entered, so slew, load and fanout are
+# repaired with test_mode and scan_en free, on the extracted wires.
+unset_case_analysis $test_ports
 repair_design -cap_margin $closure_cap_margin
 
 # repair_design judges each net on its own estimate, so it misses a long routed wire behind a
 # small driver (an sg13g2_a221oi_1 on 126 fF, 2.54 ns, on a trial). Every driver whose net
 # still breaks a slew or load limit on the extracted wires gets a buffer beside it.
 puts "closure: [buffer_overloaded_drivers $closure_driver_buffer] drivers buffered on extracted wires"
-set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 $test_ports
 set figures [check_step $output repair_design $figures]
 
 # Timing on the extracted wires, as after the tree
@@ -79,6 +92,14 @@ unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
 set figures [check_step $output repair_timing $figures]
+# Timing repair may clone a gate onto a test control net again.
+set test_fanout [test_fanout_violations]
+if {$test_fanout > 0} {
+  unset_case_analysis $test_ports
+  repair_design -cap_margin $closure_cap_margin
+  set_case_analysis 0 $test_ports
+  puts "closure: test control fanout repaired again, $test_fanout pins over before, [test_fanout_violations] after"
+}
 detailed_placement
 global_connect
 

@@ -19,6 +19,7 @@ proc result {name ok detail} {
 
 # OUTLINE
 # The die is 3:1 and the core sits one ring margin inside it on every side, within a site.
+set frozen_die_height $die_height
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 result die_ratio [expr {abs($die_width - $die_aspect * $die_height) < 0.01}] \
@@ -34,15 +35,18 @@ set core_height [um [$core dy]]
 result core_height [expr {$core_height >= $min_core_height}] [format "%.2f um, at least %.1f" $core_height $min_core_height]
 
 # UTILIZATION
-# The outline follows from the cell area after scan replacement and the macro area.
+# The outline was fixed at RTL freeze at the starting utilization; cells added since raise it, up
+# to max_start_utilization.
+result outline [expr {abs($frozen_die_height - $die_height) < 0.005}] \
+  [format "die height %.2f um, frozen at %.2f" $die_height $frozen_die_height]
 set scan_report [file join $::env(FLOW_OUT) reports scan.area.rpt]
 if {[file exists $scan_report]} {
   set channel [open $scan_report]
   set scan [dict create {*}[read $channel]]
   close $channel
   set start [expr {([dict get $scan cell_area_um2] + [dict get $scan macro_area_um2]) / ([um [$core dx]] * $core_height)}]
-  result utilization [expr {$start <= $start_utilization && $start > $start_utilization - 0.01}] \
-    [format "%.3f at scan replacement, set %.2f" $start $start_utilization]
+  result utilization [expr {$start > $start_utilization - 0.01 && $start <= $max_start_utilization}] \
+    [format "%.3f at scan replacement, %.2f at freeze, at most %.2f" $start $start_utilization $max_start_utilization]
 } else {
   result utilization 0 "no scan area report $scan_report"
 }

@@ -1003,40 +1003,68 @@ proc upsize_slow_clock_drivers {max_slew cell} {
   return $resized
 }
 
-# The repeaters above make the far branches later than the builder planned. Each leaf net whose
-# earliest register clock pin is more than max_skew ns ahead of the latest pin of its clock, at
-# the slow corner on estimated wires, gets a buffer of cell in front of its driver, for up to
-# rounds rounds.
-proc pad_early_clock_leaves {max_skew cell rounds} {
+# The repeaters above make the far branches later than the builder planned, so early flops get a
+# buffer of cell in front of them, at the slow corner on estimated wires, for up to rounds rounds.
+# A flop is early when its clock pin is more than max_skew ns ahead of the reference of its
+# clock, the arrival that reference_share of that clock's flops reach. The reference is not the
+# latest flop, since a few outliers would then delay nearly every leaf. Only flop clock pins are
+# measured and padded: a pad in front of a buffer that also feeds other buffers, a clock gate or a
+# macro would delay the subtree below it as well, and pads on pads would build late branches
+# (on the first build, every leaf got two or three pads and some flops five, 6,771 in all).
+# Where every load of a net is an early flop, the pad goes in front of the net's driving buffer;
+# otherwise it takes over just the early flop pins of that net.
+proc pad_early_clock_leaves {max_skew cell rounds {reference_share 0.99}} {
   set added 0
+  set block [ord::get_db_block]
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -placement
-    set earliest {}
-    set latest {}
-    foreach pin [all_registers -clock_pins] {
+    set arrivals {}
+    set pins {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[[$inst getMaster] isBlock]} continue
       set arrival [get_property $pin arrival_max_rise]
       set clock [get_name [lindex [get_property $pin clocks] 0]]
       if {![string is double -strict $arrival] || abs($arrival) > 1e6 || $clock eq ""} continue
-      if {![dict exists $latest $clock] || $arrival > [dict get $latest $clock]} { dict set latest $clock $arrival }
+      dict lappend arrivals $clock $arrival
+      lappend pins [list $pin $arrival $clock]
+    }
+    set reference {}
+    dict for {clock values} $arrivals {
+      set sorted [lsort -real $values]
+      set index [expr {min([llength $sorted] - 1, int($reference_share * [llength $sorted]))}]
+      dict set reference $clock [lindex $sorted $index]
+    }
+    # Early flop pins by net
+    set early {}
+    foreach entry $pins {
+      lassign $entry pin arrival clock
+      if {$arrival >= [dict get $reference $clock] - $max_skew} continue
       set net [[sta::sta_to_db_pin $pin] getNet]
       if {$net eq "NULL"} continue
-      if {![dict exists $earliest [$net getName]] || $arrival < [lindex [dict get $earliest [$net getName]] 0]} {
-        dict set earliest [$net getName] [list $arrival $clock]
+      dict lappend early [$net getName] $pin
+    }
+    if {![dict size $early]} break
+    dict for {name early_pins} $early {
+      set net [$block findNet $name]
+      set loads [lmap iterm [$net getITerms] { if {[$iterm getIoType] ne "INPUT"} continue; set iterm }]
+      set driver [$net getFirstOutput]
+      if {[llength $loads] == [llength $early_pins] && $driver ne "NULL" &&
+          [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        set input [[$driver getInst] findITerm A]
+        lassign [$input getAvgXY] found x y
+        clock_repeater $cell $x $y [list [sta::find_pin [$input getName /]]]
+      } else {
+        set x 0
+        set y 0
+        foreach pin $early_pins {
+          lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
+          set x [expr {$x + $px}]
+          set y [expr {$y + $py}]
+        }
+        set count [llength $early_pins]
+        clock_repeater $cell [expr {round($x / $count)}] [expr {round($y / $count)}] $early_pins
       }
-    }
-    set early {}
-    dict for {name entry} $earliest {
-      lassign $entry arrival clock
-      if {$arrival < [dict get $latest $clock] - $max_skew} { lappend early $name }
-    }
-    if {![llength $early]} break
-    set block [ord::get_db_block]
-    foreach name $early {
-      set driver [[$block findNet $name] getFirstOutput]
-      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-      set input [[$driver getInst] findITerm A]
-      lassign [$input getAvgXY] found x y
-      clock_repeater $cell $x $y [list [sta::find_pin [$input getName /]]]
       incr added
     }
   }

@@ -1,22 +1,21 @@
 # OUTLINE
-# The core holds twice the cell area after scan plus the macros. The die is 3:1, so with a ring
-# margin m on every side the core height h solves (3h + 4m) h = area.
+# The outline frozen at RTL freeze: a 3:1 die with a ring margin on every side.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set area [report_area outline]
-set core_area [expr {([dict get $area cell_area_um2] + [dict get $area macro_area_um2]) / $start_utilization}]
+report_area outline
 foreach lib [[ord::get_db] getLibs] {
   if {[$lib findSite $site] ne "NULL"} {
     set row_height [expr {[[$lib findSite $site] getHeight] / double($dbu)}]
   }
 }
 set margin $ring_margin
-set height [expr {(-4.0 * $margin + sqrt(16.0 * $margin ** 2 + 12.0 * $core_area)) / 6.0}]
-set height [expr {ceil($height / $row_height) * $row_height}]
+set height [expr {$die_height - 2 * $margin}]
+if {abs($height / $row_height - round($height / $row_height)) > 1e-6} {
+  fail "core height [format %.2f $height] um is not a whole number of rows"
+}
 if {$height < $min_core_height} {
   fail "core height [format %.1f $height] um is below $min_core_height um: the macro wings do not fit"
 }
-set die_height [expr {$height + 2 * $margin}]
 set die_width [expr {$die_aspect * $die_height}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

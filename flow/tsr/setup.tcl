@@ -64,6 +64,11 @@ set macro_roles {
 set site CoreSite
 set start_utilization 0.50
 set die_aspect 3.0
+# The outline was fixed at RTL freeze (50% of the frozen RTL's cells after scan, plus the macros)
+# and does not change afterwards. Cells added by later RTL changes raise the utilization at scan
+# replacement, which may reach max_start_utilization.
+set die_height 1345.68             ;# um; the die is 4,037.04 x 1,345.68 um
+set max_start_utilization 0.55
 set ring_margin 30.24              ;# core to die on every side, on the site grid both ways
 set channel_width 100.0            ;# between facing pin edges
 set macro_spacing 2.0              ;# least gap between any two macros
