@@ -136,8 +136,9 @@ $(OUT)/final.odb: $(OUT)/final.stamp
 	$(call run,gds,env MACRO_MASTERS="$(MACRO_MASTERS)" $(PYTHON_EXE) flow/gds.py)
 
 # SIGN-OFF
-# The whole sign-off run, then every check of the project's own. Each runs even when an earlier
-# one fails, and the target fails if any did. The checks that need no sign-off output run one
+# The whole sign-off run, then every check of the project's own, then the same for the ECO
+# revision on this base, and the pin order of both. Each runs even when an earlier one fails, and
+# the target fails if any did. The checks that need no sign-off output run one
 # after another beside the sign-off run, each into a log of its own that is shown when both end;
 # the clock checks read the sign-off run's extracted parasitics of each corner, so they come last.
 SIGNOFF_PARASITICS = $(if $(SIGNOFF_OUT),$(SIGNOFF_OUT),build/signoff/$(DESIGN))/parasitics
@@ -163,24 +164,36 @@ signoff: $(OUT)/final.odb
 	for check in $(OWN_CHECKS_AFTER); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check $(OWN_CHECK_ARGS) || { echo "== $$check FAILED"; status=1; }; \
 	done; \
+	echo "== revision: RATE kiss-of-death ECO on this base"; \
+	$(MAKE) --no-print-directory eco-signoff $(if $(RECORD),ECO_RECORD=1) || { echo "== eco-signoff FAILED"; status=1; }; \
+	echo "== pin order of both revisions"; \
+	$(MAKE) --no-print-directory check-pin-order test-pin-order || { echo "== check-pin-order FAILED"; status=1; }; \
 	exit $$status
 
 # HAND-OFF VIEWS
+# The views of each revision from its final database, in a folder of its own: base/ and eco/.
+# Each Liberty corner is written in a session of its own.
 HANDOFF ?= build/handoff
-handoff: $(OUT)/final.odb
-	@mkdir -p $(HANDOFF)
-	cp $(OUT)/final.gds $(HANDOFF)/$(DESIGN).gds
-	cp $(OUT)/final.v $(HANDOFF)/$(DESIGN).v
+HANDOFF_ECO_OUT ?= build/flow/$(DESIGN)_eco
+define handoff_views
+	@mkdir -p $(2) $(1)/logs
+	cp $(1)/final.gds $(2)/$(DESIGN).gds
+	cp $(1)/final.v $(2)/$(DESIGN).v
 	@for sdc in $(MODE_SDCS); do \
-	  env HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=sdc SDC_FILES=$$sdc $(OPENROAD) flow/handoff.tcl > $(OUT)/logs/handoff_sdc.log 2>&1 \
-	    || { tail -n 20 $(OUT)/logs/handoff_sdc.log; exit 1; }; \
+	  env FLOW_OUT=$(1) HANDOFF_DIR=$(2) HANDOFF_VIEW=sdc SDC_FILES=$$sdc $(OPENROAD) flow/handoff.tcl > $(1)/logs/handoff_sdc.log 2>&1 \
+	    || { tail -n 20 $(1)/logs/handoff_sdc.log; exit 1; }; \
 	done
-	$(call run,handoff_spef,env HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=spef $(OPENROAD) flow/handoff.tcl)
-	$(call run,handoff_lef,env HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=lef $(OPENROAD) flow/handoff.tcl)
-	$(call run,handoff_slow,env HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=slow $(OPENROAD) flow/handoff.tcl)
-	$(call run,handoff_typ,env HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=typ $(OPENROAD) flow/handoff.tcl)
-	$(call run,handoff_fast,env HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=fast $(OPENROAD) flow/handoff.tcl)
-	ls -l $(HANDOFF)
+	@for view in spef lef slow typ fast; do \
+	  echo "handoff: $(2) $$view"; \
+	  env FLOW_OUT=$(1) HANDOFF_DIR=$(2) HANDOFF_VIEW=$$view $(OPENROAD) flow/handoff.tcl > $(1)/logs/handoff_$$view.log 2>&1 \
+	    || { grep -E "FLOW FAIL|ERROR|Error" $(1)/logs/handoff_$$view.log | tail -n 20; exit 1; }; \
+	done
+	ls -l $(2)
+endef
+handoff: $(OUT)/final.odb
+	$(call handoff_views,$(OUT),$(HANDOFF)/base)
+	$(MAKE) --no-print-directory eco
+	$(call handoff_views,$(HANDOFF_ECO_OUT),$(HANDOFF)/eco)
 
 # CHECKS
 # Each mode's constraints on the placed design: every name matches, every exception covers a

@@ -694,6 +694,10 @@ point. The KoD decision is made in dispatch, in the request's decision cycle, an
 change in the builders, not in the limiter's decision stage. The limiter's verdict comes while
 the frame is still arriving, so an occupancy read there would miss the replies that the port
 admits before the request is decided. Synthesis of the base design removes the unused
-``buf_used`` input, so the ECO adds the occupancy compare in each builder (one flop a port),
-the KoD flag of the header (one flop a port) and a few gates in dispatch. The RTL change is
-eco/kod.patch, which make applies to a copy of the frozen RTL.
+``buf_used`` input, so the ECO adds the occupancy compare in each builder (one flop a port)
+and a few gates in dispatch. The KoD's header fields come from the request slot's own
+over-limit flag, since a request over the limit is admitted only as a KoD: the leap indicator,
+stratum and reference ID of each slot's header sample are forced while that flag is set, which
+serves the header that the engine signs and the header that is sent alike (two sample
+registers' 42 bits per port, no new flop). The RTL change is eco/kod.patch, which make applies
+to a copy of the frozen RTL; the layout change is the change list flow/tsr/eco.tcl.

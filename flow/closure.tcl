@@ -36,10 +36,26 @@ set figures [step_figures]
 # fanout over the limit on them shows only with the two free, as in the shift mode. A clock gate
 # cloned by placement repair gave one scan enable buffer a ninth load on the first build.
 set test_ports [get_ports [list test_mode $scan_enable_port]]
+# Antenna diodes count as load, not as fanout, as in sign-off, so each violator that STA reports
+# is counted again without them.
 proc test_fanout_violations {} {
   unset_case_analysis $::test_ports
-  set count [sta::max_fanout_violation_count]
+  set report [with_output_to_variable text { report_check_types -max_fanout -violators }]
   set_case_analysis 0 $::test_ports
+  set count 0
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+(\d+)\s+(\d+)\s.*\(VIOLATED\)} $line -> name limit]} continue
+    set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+    set loads 0
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load getIoType] eq "INPUT" && [[[$load getInst] getMaster] getName] ne $::antenna_diode} { incr loads }
+    }
+    incr loads [llength [[$iterm getNet] getBTerms]]
+    if {$loads > $limit} {
+      puts "closure: $name drives $loads pins with the test controls free, at most $limit"
+      incr count
+    }
+  }
   return $count
 }
 set test_fanout [test_fanout_violations]

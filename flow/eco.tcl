@@ -307,11 +307,11 @@ proc signal_loads {signal} {
 # flag forces 1, an AND with the flag's inverse forces 0. The gate takes over the loads that
 # share one net, so that it sits on the net's side of any buffers and inverters, and reads that
 # same net, so that no other net of the signal gains a far load.
-proc force {signal level flag} {
+proc force {signal level flag {size 1}} {
   if {$level} {
-    return [gate sg13g2_or2_1 [list A $signal B $flag]]
+    return [gate sg13g2_or2_$size [list A $signal B $flag]]
   }
-  return [gate sg13g2_nor2b_1 [list A $flag B_N $signal]]
+  return [gate sg13g2_nor2b_$size [list A $flag B_N $signal]]
 }
 
 proc override {signal unit level flag} {
@@ -343,6 +343,41 @@ proc override_pin {iterm level flag} {
   set forced [force [list [$iterm getNet] 0 exact] $level $flag]
   connect $iterm [lindex $forced 0]
   dict lappend ::fixed_points [[[lindex $forced 0] getFirstOutput] getInst] [inst_center [$iterm getInst]]
+}
+
+# The same at a register's output, for a register that several units read: the gate, in the
+# drive strength of size, sits beside the register and takes every load of its output net but the
+# scan links (scan inputs, and hold buffers that feed only scan inputs), so that one gate serves
+# every unit and the scan chain shifts the register's own value. A register that is read through
+# both of its outputs is refused.
+proc scan_link {iterm} {
+  set inst [$iterm getInst]
+  if {[is_sequential $inst]} { return [expr {[[$iterm getMTerm] getName] in {SCD SCE}}] }
+  if {![is_buffer $inst]} { return 0 }
+  foreach load [signal_loads [list [[$inst findITerm X] getNet] 0]] {
+    if {[lindex $load 2] ne "scan"} { return 0 }
+  }
+  return 1
+}
+
+proc override_source {signal level flag {size 2}} {
+  lassign $signal net inverted
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![is_register [$driver getInst]]} {
+    fail "eco: [plain [$net getName]] is not driven by a register"
+  }
+  set source [$driver getInst]
+  set other [$source findITerm [expr {[[$driver getMTerm] getName] eq "Q" ? "Q_N" : "Q"}]]
+  if {$other ne "NULL" && [$other getNet] ne "NULL" && [llength [net_loads [$other getNet]]]} {
+    fail "eco: [plain [$source getName]] is read through both of its outputs"
+  }
+  set loads [lmap iterm [net_loads $net] { if {[scan_link $iterm]} continue; set iterm }]
+  if {![llength $loads]} { fail "eco: [plain [$source getName]] has no load but its scan links" }
+  set forced [force [list $net 0 exact] [expr {$level ^ $inverted}] $flag $size]
+  foreach iterm $loads {
+    connect $iterm [lindex $forced 0]
+  }
+  dict lappend ::fixed_points [[[lindex $forced 0] getFirstOutput] getInst] [inst_center $source]
 }
 
 # The registers, clock gates, macros and ports that reach one pin of a register through logic

@@ -105,11 +105,13 @@ test-eco-grid:
 	grep -E "^grid FAIL " $(ECO_CASES_OUT)/eco_grid_strap.log || { echo "eco_grid_strap: no grid failure"; exit 1; }
 
 # The revision's sign-off run, the frozen grid, then the scan shift through its chains with the
-# new flops in them
+# new flops in them and the four-state simulation of its netlist
 eco-signoff: $(ECO_OUT)/final.odb
 	@status=0; \
-	signoff run signoff/$(DESIGN)_eco.toml -D eco=$(ECO_DIR) -D flow=$(ECO_OUT) -D base=$(ECO_BASE_FLOW) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml -D eco=$(ECO_DIR) -D flow=$(ECO_OUT) -D base=$(ECO_BASE_FLOW) --out $(ECO_SIGNOFF_OUT) \
+	  $(if $(ECO_RECORD),--record) || status=1; \
 	$(MAKE) --no-print-directory check-eco-grid test-eco-grid || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_OUT)/final.v SCAN_CHAINS=$(ECO_OUT)/reports/scan_chains.rpt \
 	  SCAN_SIM_OUT=build/scansim_eco || status=1; \
+	$(MAKE) --no-print-directory xsim XSIM_NETLIST=$(ECO_OUT)/final.v XSIM_OUT=build/xsim_eco || status=1; \
 	exit $$status

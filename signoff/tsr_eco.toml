@@ -106,14 +106,14 @@ extra_rules = false
 # FROZEN BASE
 # The revision is an ECO on the base's routed database. No existing cell moves or goes, and
 # TopMetal1, which carries only the grid, keeps every shape. Outline, ports, pins and their order
-# stay, and so do the clock trees, which gain only the four new flops as sinks. The grid's
+# stay, and so do the clock trees, which gain only the two new flops as sinks. The grid's
 # Metal5 straps share their layer with signals, so make check-eco-grid holds them instead.
 [frozen]
 start = "$base/final.odb"
 keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia1"]
-except = ["*buf_over_half*", "*w1_kod*"]
-reason = "the occupancy flag and the kiss-of-death flag of each builder are new flops on existing clock leaves"
+except = ["*buf_over_half*"]
+reason = "the occupancy flag of each builder is a new flop on an existing clock leaf"
 
 # At most 300 instances added or moved, as the change was granted
 [[goal]]

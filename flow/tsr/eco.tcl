@@ -35,6 +35,21 @@ proc packed_width {type} {
   return [tcl::mathop::+ {*}[dict values [packed_fields $type]]]
 }
 
+# The register of one bit of a sub-field of a slot's sampled NTP header fields (ntp_config_t)
+proc config_bit {field bit slot} {
+  set below 0
+  set seen 0
+  foreach {name width} [packed_fields ntp_config_t] {
+    if {$seen} { incr below $width }
+    if {$name eq $field} {
+      set seen 1
+      if {$bit >= $width} { fail "eco: $field has $width bits, not bit $bit" }
+    }
+  }
+  if {!$seen} { fail "eco: no field $field in ntp_config_t" }
+  return [expr {[record_bit ntp_config $slot] + $below + $bit}]
+}
+
 # A slot's over-limit flag, which must take the limiter's verdict, or the record's layout is not
 # the base's.
 proc over_limit {port slot} {
@@ -66,51 +81,51 @@ proc more_than_four {flags} {
 }
 
 # FLAGS
-# Each builder gets the occupancy flag (more than four reply slots taken) and the kiss-of-death
-# flag of the job whose next word is selected, which is the over-limit flag of that job's
-# request slot. Both are new flops beside their neighbours.
+# Each builder gets the occupancy flag (more than four reply slots taken), a new flop beside its
+# neighbours. Dispatch reads it.
 eco_group flags
 foreach port {0 1} {
   set builder "g_port\[$port\].u_builder"
-  set parser "g_port\[$port\].u_parser"
-
   # buf_free resets to 1, so its flops hold the inverse and their D pins carry the taken flags.
   set taken [lmap slot {0 1 2 3 4 5 6 7} { invert [next_value "$builder.buf_free\[$slot\]"] }]
   set over_half($port) [new_register $builder.buf_over_half "$builder.buf_free\[0\]" [more_than_four $taken]]
-
-  set over [lmap slot {0 1} { over_limit $port $slot }]
-  set selected [gate sg13g2_mux2_1 [list A0 [lindex $over 0] A1 [lindex $over 1] S [next_value $builder.w1_job]]]
-  set kod($port) [new_register $builder.w1_kod $builder.w1_tag $selected]
 }
 
 # DECISION
-# Dispatch sees a request's over-limit flag cleared where the request gets a KoD: plain NTP
-# (neither PTP nor authenticated) while its port holds at most four replies.
+# Dispatch sees a request's over-limit flag cleared where the request gets a KoD: any NTP request,
+# plain or authenticated, while its port holds at most four replies. PTP requests over the limit
+# are still dropped.
 eco_group decision
 foreach port {0 1} {
   set parser "g_port\[$port\].u_parser"
   foreach slot {0 1} {
-    set kod_slot [gate sg13g2_nor3_1 [list A [register_value "$parser.rec_ptp\[$slot\]"] \
-      B [register_value "$parser.rec_auth\[$slot\]"] C $over_half($port)]]
+    set kod_slot [gate sg13g2_nor2_1 [list A [register_value "$parser.rec_ptp\[$slot\]"] B $over_half($port)]]
     override [over_limit $port $slot] u_dispatch 0 $kod_slot
   }
 }
 
 # HEADER OVERRIDES
-# While w1_kod is set, the builder's loads of the leap indicator, the stratum and the reference
-# ID see 3, 0 and "RATE". The parsers' loads of the same registers build the header that the
-# engine signs, and stay as they are.
+# Each request slot's sample of the leap indicator, the stratum and the reference ID reads 3, 0
+# and "RATE" while that slot's over-limit flag is set. A request over the limit reaches the engine
+# and the builder only as a KoD, so the override acts at the sample registers' outputs: the
+# parser's loads build the header that the engine signs and the builder's the header that is
+# sent, and both select the slot after the override. The flag of each slot reaches its 42 gates
+# through a buffer of its own, which the stage gives a tree.
 eco_group header
 set kod_fields {
-  u_host.ntp_cfg 0  2 3
-  u_host.ntp_cfg 2  8 0
-  u_host.refid   0 32 0x52415445
+  leap     2 3
+  stratum  8 0
+  refid   32 0x52415445
 }
 foreach port {0 1} {
-  foreach {name low width value} $kod_fields {
-    for {set bit 0} {$bit < $width} {incr bit} {
-      override [register_value "$name\[[expr {$low + $bit}]\]"] "g_port\[$port\].u_builder" \
-        [expr {($value >> $bit) & 1}] $kod($port)
+  set parser "g_port\[$port\].u_parser"
+  foreach slot {0 1} {
+    set flag [gate sg13g2_buf_4 [list A [over_limit $port $slot]]]
+    foreach {field width value} $kod_fields {
+      for {set bit 0} {$bit < $width} {incr bit} {
+        override_source [register_value "$parser.slot_rec\[[config_bit $field $bit $slot]\]"] \
+          [expr {($value >> $bit) & 1}] $flag
+      }
     }
   }
 }
