@@ -207,8 +207,9 @@ must leave room for both.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the base revision under ``build/handoff/``, and nothing
-in the folder is committed. The ECO revision will get a folder of its own.
+``make handoff`` writes the views of each revision from its final database, the base's under
+``build/handoff/base/`` and the ECO revision's under ``build/handoff/eco/``. Nothing in those
+folders is committed.
 
 .. list-table::
    :header-rows: 1

@@ -113,5 +113,5 @@ eco-signoff: $(ECO_OUT)/final.odb
 	$(MAKE) --no-print-directory check-eco-grid test-eco-grid || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_OUT)/final.v SCAN_CHAINS=$(ECO_OUT)/reports/scan_chains.rpt \
 	  SCAN_SIM_OUT=build/scansim_eco || status=1; \
-	$(MAKE) --no-print-directory xsim XSIM_NETLIST=$(ECO_OUT)/final.v XSIM_OUT=build/xsim_eco || status=1; \
+	$(MAKE) --no-print-directory xsim XSIM_NETLIST=$(ECO_OUT)/final.v XSIM_OUT=build/xsim_eco XSIM_BLOCK_ID=0x54535202 || status=1; \
 	exit $$status

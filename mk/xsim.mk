@@ -7,8 +7,11 @@ XSIM_OUT ?= build/xsim
 # The final stage writes its netlist together with its database.
 $(OUT)/final.v: $(OUT)/final.odb
 
+# The ID register's value in the netlist's revision
+XSIM_BLOCK_ID ?= 0x54535201
+
 xsim: $(XSIM_NETLIST)
-	tclsh scripts/xsim.tcl $(XSIM_NETLIST) $(XSIM_OUT)/run
+	tclsh scripts/xsim.tcl $(XSIM_NETLIST) $(XSIM_OUT)/run $(XSIM_BLOCK_ID)
 
 # The check must fail on a netlist whose mac0_tx_tvalid flop has no reset and never loads.
 test-xsim: $(XSIM_NETLIST)

@@ -291,3 +291,45 @@ overflowing edges, area the standard cell area in the database.
      - not run
      - not run
      - not recorded
+   * - make signoff at 57068cb, sign-off (:doc:`route_fourth`)
+     - +0.187
+     - 0.000
+     - +0.024
+     - 0
+     - 0
+     - 1,960,871
+   * - make signoff at 66842f2 and 6ff9a2d, placement (:doc:`route_fourth`)
+     - -0.197
+     - -0.354
+     - not recorded
+     - 0
+     - not run
+     - 1,649,714
+   * - make signoff at 66842f2 and 6ff9a2d, clock tree and shift-mode hold (:doc:`route_fourth`)
+     - +0.046
+     - 0.000
+     - +0.030
+     - not run
+     - not run
+     - 1,822,516
+   * - make signoff at 66842f2 and 6ff9a2d, global route (:doc:`route_fourth`)
+     - -0.148
+     - -0.360
+     - not recorded
+     - 0
+     - not run
+     - 1,848,044
+   * - make signoff at 66842f2 and 6ff9a2d, closure on extracted wires, before (:doc:`route_fourth`)
+     - +0.268
+     - 0.000
+     - -0.051
+     - not run
+     - not run
+     - not recorded
+   * - make signoff at 66842f2 and 6ff9a2d, sign-off of the base (:doc:`route_fourth`)
+     - +0.178
+     - 0.000
+     - +0.023
+     - 0
+     - 0
+     - 1,849,607

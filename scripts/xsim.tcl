@@ -3,10 +3,16 @@ proc fail {message} {
   exit 1
 }
 
-if {[llength $argv] != 2} {
-  fail "usage: tclsh scripts/xsim.tcl NETLIST RUN_FOLDER"
+# BLOCK_ID is the value that the ID register reads in the netlist's revision (0x54535201 in the
+# base, 0x54535202 in the ECO revision).
+if {[llength $argv] ni {2 3}} {
+  fail "usage: tclsh scripts/xsim.tcl NETLIST RUN_FOLDER ?BLOCK_ID?"
 }
-lassign $argv netlist run
+lassign $argv netlist run block_id
+if {$block_id eq ""} { set block_id 0x54535201 }
+if {![string is wideinteger -strict $block_id] || $block_id < 0 || $block_id > 0xffffffff} {
+  fail "BLOCK_ID $block_id is not a 32-bit number"
+}
 if {![info exists ::env(PDK_ROOT)]} {
   fail "PDK_ROOT is not set"
 }
@@ -52,7 +58,7 @@ foreach type $macro_types {
 
 # FUNCTIONAL selects the SRAM models without timing checks.
 set start [clock milliseconds]
-if {[catch {exec iverilog -g2012 -DFUNCTIONAL -s tsr_xsim_tb -o $run/tsr_xsim.vvp {*}$sources \
+if {[catch {exec iverilog -g2012 -DFUNCTIONAL -s tsr_xsim_tb -Ptsr_xsim_tb.BLOCK_ID=[expr {$block_id}] -o $run/tsr_xsim.vvp {*}$sources \
               > $run/compile.log 2>@1}]} {
   set channel [open $run/compile.log]
   puts [join [lrange [lsearch -all -inline [split [read $channel] \n] *error*] 0 19] \n]

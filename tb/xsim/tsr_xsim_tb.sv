@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module tsr_xsim_tb;
+module tsr_xsim_tb #(
+  parameter logic [31:0] BLOCK_ID = 32'h54535201   // the revision's ID register value
+);
 
   // RUN SETTINGS
   localparam real CORE_HALF   = 3.759;
@@ -291,7 +293,7 @@ module tsr_xsim_tb;
     else
       $display("XSIM core ready %0d clk_core cycles after its reset ended", ready_edge);
 
-    ahb_read(12'h000, 32'h54535201, "ID");
+    ahb_read(12'h000, BLOCK_ID, "ID");
     ahb_read(12'h004, 32'h00000001, "STATUS");
     ahb_read(12'h100, 32'h00000000, "CTRL");
     repeat (TAIL_CYCLES) @(negedge clk_core);
