@@ -239,7 +239,7 @@ A trial of this list on the database of the run of ``57068cb`` (3 threads, 90 mi
 254 instances, moved none, and passed sign-off's ``equiv``, ``rtl``, ``frozen`` and ``slack``
 (setup +0.187 ns, hold +0.008 ns); its ``electrical`` failed only on that base's fanout miss.
 
-In the recorded make, ``make eco`` on the base's final database:
+In the recorded make, the ECO stage on the base's final database:
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +264,8 @@ In the recorded make, ``make eco`` on the base's final database:
      - ``ID`` reads ``0x54535202``
    * - buffers
      - 24
-     - trees of the four flag buffers
+     - trees of new signals with more loads than the fanout limit (each flag buffer drives 42
+       gates) and trunk buffers of far new flops
    * - total
      - 253
      - 0 existing cells moved, removed or resized; 468 nets with changed pins and 855 nets over
@@ -277,11 +278,42 @@ the two new flops; ``equiv`` passes against the patched RTL's synthesis and ``rt
 the patched RTL. Setup +0.177 ns (slow), hold +0.019 ns (fast, ``mac0_rx_tvalid`` to
 ``g_port[0].u_parser.beat_valid``, as in the base's +0.023), worst load 276.9 fF, clock-pin
 slew 100.0 ps, power 55.3 mW. The grid check found all 112,251 supply shapes as in the base
-and failed on its moved strap; the scan shift through all eight chains (1,922 flops in the
-longest) and the four-state simulation of the revision's netlist pass.
+and failed on its moved strap, and the scan shift through all eight chains (1,924 flops in the
+longest) passes. The four-state simulation of the revision's netlist failed on the ID
+register's value (below).
 
+
+Release
+-------
+
+``signoff run --release`` on each revision's recorded database: **SIGNOFF PASS tsr** (30
+checks, ``record`` against runs/signoff.csv included; from a clone of commit ``32deaae`` with
+``-D flow`` on the recorded build, 29 minutes) and **SIGNOFF PASS tsr_eco** (31 checks; in the
+recorded clone at commit ``7ef91f5``, 24 minutes).
 
 What failed or was not run
 --------------------------
 
-NOTRUN
+- ``make signoff`` exited with an error for two reasons: the layout check's clock skew at the
+  slow corner (0.977 ns against 0.75, in signoff/pending with its cause and three attempts),
+  and the ECO revision's four-state simulation, whose bench expected the base's ID register
+  value. The bench now takes each revision's ID (commit ``7ef91f5``); ``make xsim`` with the
+  revision's ID then passed on the recorded ECO netlist, in the same build, by hand after the
+  make. The change touches only the project's simulation bench; the revision's release run
+  came after it.
+- The run is one make in two invocations on one clone (the closure crash above). The
+  extraction ran in both, on the same inputs; every other stage ran once.
+- The project's layout check (clock budget, geometry) is not part of ``make eco-signoff`` and
+  was not run on the ECO revision.
+- The three delay-step trials were judged on the placement estimate after the clock tree stage,
+  not routed; the flow's choice was then measured on the routed run above.
+- The ECO trial on the database of the run of ``57068cb`` ran only sign-off's ``equiv``,
+  ``rtl``, ``frozen``, ``slack``, ``electrical``, ``clocks`` and ``goals``.
+- Sign-off itself leaves out the kit's extra DRC rules (a design of over 10,000 cells) and
+  density, checks the SRAM macros as black boxes in LVS and DRC, and computes power without
+  glitches; its notes in each run say so.
+- ``make handoff THREADS=8`` ran after the make on the same build and wrote the views of both
+  revisions in 9 minutes (GDS, LEF, Liberty at the slow, typical and fast corners each in a
+  session of its own, netlist, SPEF for each corner with ``*C_UNIT`` 1.12, 1 and 0.88 pF, SDC
+  for each mode, pin list). The Liberty views were not timed against sign-off's figures in
+  this pass; the views are not committed.

@@ -25,7 +25,22 @@ the closure. One project check is not met: the layout check's clock skew at the 
 0.977 ns against the plan's 0.75 ns (signoff/pending, *Closed and open*), so `make signoff`
 itself does not pass.
 
-ECO_SUMMARY
+The ECO revision, which answers over-limit NTP clients with a RATE kiss-of-death (signed for
+authenticated clients), is signed off too: **SIGNOFF PASS tsr_eco** (30 checks passed) in the
+same make. Its change list (flow/tsr/eco.tcl), applied to the base's routed database, added 253
+instances and moved none (flags 42, decision 8, header overrides 172, identity 7, buffers 24),
+against at most 300; `equiv` and `rtl` pass against the patched RTL and its synthesis, and
+`frozen` finds no change to placement, clock tree, ports, pins, pin order, outline or TopMetal1
+beyond the two new flops. Its grid check and scan shift pass. Its four-state simulation failed
+in the recorded make because the check expected the base's ID register value (0x54535201); the
+check now takes each revision's ID, and on the recorded ECO netlist it passes (`make xsim` with
+the revision's ID on the recorded build, commit `7ef91f5`).
+
+Release 1.0 is both revisions of the recorded run. `signoff run --release` passes for each on
+its recorded database: **SIGNOFF PASS tsr** (30 checks, `record` included, from a clone of
+commit `32deaae`) and **SIGNOFF PASS tsr_eco** (31 checks, from the recorded clone at commit
+`7ef91f5`). The project's own layout check still finds the base's clock skew at the slow
+corner over the plan's budget (below); it is listed, not waived.
 
 Every figure below is from the recorded run.
 
@@ -41,7 +56,7 @@ Every figure below is from the recorded run.
 | authenticated exchange latency | at most 81 cycles | 78 cycles | 78 cycles | bench `+test=latency` |
 | outline | die 4,037.04 x 1,345.68 um (5,432,000 to 5,433,000 um2) | 5,432,564 um2; core 3,976.32 x 1,285.20 um, 58.4% utilization | the base's | sign-off `goals`, `placement` |
 | ECO size | at most 300 instances added or moved | | 253 added, 0 moved; placement, clock tree, ports, pins, pin order, outline and TopMetal1 frozen; grid shapes as the base | sign-off `goals`, `frozen` |
-| clock tree | plan's budget: mean insertion 3.5 ns, skew 0.75 ns at every corner | slow 2.878 / 0.977 ns (skew over), typical 1.816 / 0.605, fast 1.225 / 0.405 (`clk_core` flops); sign-off latency 2.741 ns | as the base, with the two new flops on existing leaves | `make check-layout`, sign-off `clocks` |
+| clock tree | plan's budget: mean insertion 3.5 ns, skew 0.75 ns at every corner | slow 2.878 / 0.977 ns (skew over), typical 1.816 / 0.605, fast 1.225 / 0.405 (`clk_core` flops); sign-off latency 2.741 ns | not measured by the layout check, which `make eco-signoff` does not run; sign-off latency 2.741 ns, the two new flops on existing leaves (`frozen`) | `make check-layout`, sign-off `clocks` |
 | clock-pin slew | 150 ps at typical | 100.0 ps (worst of 13,810 clock pins); 111 ps on the tree (project check) | 100.0 ps | sign-off `clocks`, `make check-layout` |
 | port skew | 500 ps with macros | 353 ps | 356 ps | sign-off `clocks` |
 | slew, load, fanout | Liberty and SDC limits | met; worst load 276.9 fF at the slow corner (300) | met; worst load 276.9 fF | sign-off `electrical` |
@@ -99,12 +114,19 @@ plan's 0.75 ns. 17 flops at the ends of long branches arrive after 3.25 ns. Thre
 were tried and none reaches the budget; the next attempt is at those branches. Sign-off's
 setup, hold and port skew pass on this tree.
 
-ECO_OPEN
+The ECO revision has no open item in its sign-off. The project's layout check (clock budget,
+geometry) is not part of `make eco-signoff` and was not run on it; its tree is the base's with
+two flops added on existing leaves. Its hold slack at the fast corner is +0.019 ns (the base
+has +0.023 ns on the same port input path), the smallest margin of either revision.
 
 What was run and what was not: the recorded `make signoff` (flow, each revision's whole
 sign-off run, every own check, the ECO grid check and the pin order of both revisions),
-RELEASE_RUNS The picture is from `make image`'s two commands on the recorded database, run
-by hand beside the make.
+then, on the same build, `signoff run --release` for each revision, `make handoff` (the views of
+both revisions, not committed; their Liberty views were not timed against sign-off in this
+pass) and `make xsim` of the ECO netlist with the revision's ID. The picture is from
+`make image`'s two commands on the recorded database, run by hand beside the make. The
+model-level proof of the surviving predictor mutant (`make prove-predictor-mutant`) was not
+run in this pass.
 
 The project's own checks, each seen to fail on its bad input:
 
@@ -153,7 +175,10 @@ flow through global placement (which fails on an unconstrained endpoint, a const
 matches nothing, an illegal macro or an unconnected supply), the floorplan check and its
 failing case, and `signoff run --early` on the placed database. Build products go to build/;
 a stage is redone when the content of its inputs changes. `make signoff RECORD=1` also renews
-runs/signoff.csv. The recorded `make signoff` on 12 threads took RUN_TIME.
+runs/signoff.csv. The recorded `make signoff` on 12 threads took 3 hours 52 minutes in its two invocations: the base's flow to GDS 2 hours 8 minutes
+(detailed routing 51 minutes), its sign-off run 33 minutes with the own checks beside it and
+the clock checks 6 more, the ECO revision's synthesis and layout stage 34 minutes, and its
+sign-off run and checks 32.
 
 ## Layout of the repository
 
