@@ -136,7 +136,7 @@ The project's own checks, each seen to fail on its bad input:
 | layout | `make check-layout`, `test-checks` | utilization, ECO mouth density, pin sides and order, macro orientation, spacing and keep-outs, routing layers, clock tree, and the clock budget (mean insertion, skew, typical clock-pin slew) at the slow, typical and fast corners in both modes on extracted wires |
 | TopMetal2 | `make check-tm2`, `test-checks` | the kit's TM2.bR spacing on the GDS |
 | scan shift | `make scan-sim`, `test-scan-sim` | flushes and loads all eight chains of the netlist, and unloads them after an authenticated exchange and after captures in test mode, finding no key material (design review DR-5, R2-5) |
-| four-state | `make xsim`, `test-xsim` | Icarus on the routed netlist from unknown state: no control output unknown after reset |
+| four-state | `make xsim`, `test-xsim` | Icarus on the routed netlist from unknown state: no control output unknown after reset, and the ID register reads the revision's value (seen to fail on the ECO netlist against the base's value in the recorded make) |
 | pin order | `make check-pin-order`, `test-pin-order` | the pins of both revisions' final databases against doc/pin_order.rst, with a case that swaps two pins |
 | ECO grid | `make check-eco-grid`, `test-eco-grid` | the revision's supply shapes against the base's, with a case that moves one Metal5 strap |
 | mutant proof | `make prove-predictor-mutant`, `prove-predictor-mutant-bad` | k-induction (smtbmc z3) that the surviving mutant of the time predictor changes no output; not in CI |
