@@ -409,7 +409,17 @@ to both wings, 2 mm to each short side; that distance sets most of the insertion
   routed layouts (254 ps at the typical corner, at ``clkbuf_leaf_46_clk_core``), so we allow
   90:10.
 
-After the builder, the flow mends the wires that are still long:
+After the builder, the flow legalizes the tree's buffers, which the builder puts at the tree's
+branch points, some inside macros, propagates the clocks, and then mends the wires that are
+still long. The steps that measure slews and arrivals read the propagated tree: read before the
+tree, the constraints leave the clocks ideal, and a session then reports other arrivals at the
+clock pins than the tree's (0.66 ns against 2.8 ns at a gated clock's flops, on the placement
+of the run of ``66842f2``), which is what the delay step below had measured until then. The wire
+steps then route from where each driver will stand. The run of ``66842f2`` measured from the
+builder's places: the capture clock of port 0's builder, whose tap and flops stand in the BUF
+channel once legal, was routed out to the channel's mouth and back through four repeaters, and
+its flops were the latest of the tree (3.484 ns at the slow corner on extracted wires). On that
+run's placement, with legal places first, the same branch gets no repeater.
 
 - A leaf buffer more than 350 um of wire from its tap moves to the nearest tap of its tree at
   the same depth that has room, so its path keeps its number of buffers.
@@ -422,8 +432,19 @@ After the builder, the flow mends the wires that are still long:
   branches, so its net can carry up to 32 sinks. Such nets are split by place into groups of 8.
 - A driver whose slowest sink is over 150 ps at the slow corner on estimated wires becomes a
   ``sg13g2_buf_16``.
-- The repeaters make the far branches later than the builder planned. Each flop whose clock
-  pin is more than 0.5 ns ahead of the arrival that 99% of its clock's flops reach, at the slow
+- The repeaters make the far branches later than the builder planned. A branch with a flop more
+  than 0.22 ns behind its clock's median, at the slow corner on estimated wires, is hung
+  higher up its own tree, in up to three rounds. Its head is the first buffer of the chain that
+  serves only that branch, or only flops more than 0.11 ns behind the median; the head moves to
+  the first net above its tap that a buffer drives, that has room under the fanout limit and
+  that lies within 400 um (a trunk leg is up to 380 um), so that the taps' delays leave the
+  branch. Only buffers are stepped over, never a clock gate, and nothing is hung on a gate's own
+  output, which drives weakly. A branch stays where it is when it reaches a macro clock pin or
+  when its earliest flop would then lead the median by more than 0.22 ns. The run of
+  ``66842f2`` had the key bank's memory controls by the west key macros 24 buffers deep
+  (3.427 ns) and the time counter's ``tod`` registers behind two repeaters on a 471 um wire
+  (3.248 ns), against a mean of 2.878 ns.
+- Each flop whose clock pin is more than 0.45 ns ahead of the arrival that 99% of its clock's flops reach, at the slow
   corner on estimated wires, gets a ``sg13g2_buf_4`` in front of it (in front of its leaf buffer
   where every load of the leaf is such a flop), in up to three rounds. Only flop clock pins are
   measured and padded. The first build measured every register clock pin, clock gates and

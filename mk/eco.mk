@@ -105,7 +105,8 @@ test-eco-grid:
 	grep -E "^grid FAIL " $(ECO_CASES_OUT)/eco_grid_strap.log || { echo "eco_grid_strap: no grid failure"; exit 1; }
 
 # The revision's sign-off run, the frozen grid, then the scan shift through its chains with the
-# new flops in them and the four-state simulation of its netlist
+# new flops in them, the four-state simulation of its netlist, and the project's layout check on
+# the revision with the parasitics that its sign-off run extracted
 eco-signoff: $(ECO_OUT)/final.odb
 	@status=0; \
 	signoff run signoff/$(DESIGN)_eco.toml -D eco=$(ECO_DIR) -D flow=$(ECO_OUT) -D base=$(ECO_BASE_FLOW) --out $(ECO_SIGNOFF_OUT) \
@@ -114,4 +115,7 @@ eco-signoff: $(ECO_OUT)/final.odb
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_OUT)/final.v SCAN_CHAINS=$(ECO_OUT)/reports/scan_chains.rpt \
 	  SCAN_SIM_OUT=build/scansim_eco || status=1; \
 	$(MAKE) --no-print-directory xsim XSIM_NETLIST=$(ECO_OUT)/final.v XSIM_OUT=build/xsim_eco XSIM_BLOCK_ID=0x54535202 || status=1; \
+	$(MAKE) --no-print-directory check-layout LAYOUT_ODB=$(ECO_OUT)/final.odb CHECKS_OUT=build/checks_eco \
+	  SPEF_SLOW=$(ECO_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SPEF_TYP=$(ECO_SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
+	  SPEF_FAST=$(ECO_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef || status=1; \
 	exit $$status

@@ -1071,6 +1071,133 @@ proc pad_early_clock_leaves {max_skew cell rounds {reference_share 0.99}} {
   return $added
 }
 
+# The arrivals of the flops below the buffer inst, from arrivals (clock pin to {arrival clock}),
+# through buffers, inverters and clock gates; the tree builder's dummy loads, which drive
+# nothing, are passed over. Empty when the branch reaches a macro or any other sink.
+proc clock_branch_arrivals {inst arrivals} {
+  set found {}
+  set queue [list [[$inst findITerm X] getNet]]
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    foreach load [[lindex $queue $index] getITerms] {
+      if {[$load getIoType] ne "INPUT"} continue
+      if {[dict exists $arrivals $load]} {
+        lappend found [lindex [dict get $arrivals $load] 0]
+        continue
+      }
+      set master [[[$load getInst] getMaster] getName]
+      set outputs [lmap output [[$load getInst] getITerms] {
+        if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} continue
+        $output getNet
+      }]
+      if {![llength $outputs]} continue
+      if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master] &&
+          ![string match *lgcp* $master]} { return {} }
+      lappend queue {*}$outputs
+    }
+  }
+  return $found
+}
+
+# The flops at the far ends of long branches (channels between macros, where the nearest tap lies
+# hundreds of um away and the wire needs repeaters) come out later than the tree's middle. Each
+# branch with a flop more than max_late ns behind the median of its clock, at the slow corner on
+# estimated wires, is hung higher up its own tree, for up to rounds rounds. The branch's head is
+# the first buffer of the chain that serves only this branch, or only flops more than half of
+# max_late behind the median; it moves from the net of the tap above it to a net further up, so
+# that the delay of the taps between leaves the branch. It
+# takes the first net up that a buffer drives, that has fewer than max_fanout pins and that lies
+# within max_length um of wire. Only plain buffers are stepped over, never a clock gate, so each
+# branch stays behind its own gate, and no branch is hung on a gate's own output. A branch is left as it is when it reaches a macro clock pin, or when its earliest
+# flop would then lead the median by more than max_late.
+proc hoist_late_clock_branches {max_late max_fanout max_length rounds} {
+  clock_macro_boxes
+  set limit [expr {$max_length * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set hoisted 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set arrivals {}
+    set by_clock {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[[[$iterm getInst] getMaster] isBlock]} continue
+      set arrival [get_property $pin arrival_max_rise]
+      set clock [get_name [lindex [get_property $pin clocks] 0]]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e6 || $clock eq ""} continue
+      dict set arrivals $iterm [list $arrival $clock]
+      dict lappend by_clock $clock $arrival
+    }
+    set median {}
+    dict for {clock values} $by_clock {
+      set sorted [lsort -real $values]
+      dict set median $clock [lindex $sorted [expr {[llength $sorted] / 2}]]
+    }
+
+    # Heads of the late branches
+    set heads {}
+    dict for {iterm entry} $arrivals {
+      lassign $entry arrival clock
+      if {$arrival <= [dict get $median $clock] + $max_late} continue
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set head [$driver getInst]
+      while {[string match sg13g2_buf_* [[$head getMaster] getName]]} {
+        set above [[$head findITerm A] getNet]
+        set loads [lmap load [$above getITerms] { if {[$load getIoType] ne "INPUT"} continue; set load }]
+        set tap [$above getFirstOutput]
+        if {$tap eq "NULL" || ![string match sg13g2_buf_* [[[$tap getInst] getMaster] getName]]} break
+        if {[llength $loads] != 1} {
+          set below [clock_branch_arrivals [$tap getInst] $arrivals]
+          if {![llength $below] || [tcl::mathfunc::min {*}$below] <= [dict get $median $clock] + $max_late / 2} break
+        }
+        set head [$tap getInst]
+      }
+      if {![string match sg13g2_buf_* [[$head getMaster] getName]]} continue
+      dict set heads [$head getName] $clock
+    }
+
+    set moved 0
+    set block [ord::get_db_block]
+    dict for {name clock} $heads {
+      set head [$block findInst $name]
+      set input [$head findITerm A]
+      set head_arrival [get_property [sta::find_pin $name/A] arrival_max_rise]
+      lassign [$input getAvgXY] found x y
+      # The branch's flops
+      set below [clock_branch_arrivals $head $arrivals]
+      if {![llength $below]} continue
+      set earliest [tcl::mathfunc::min {*}$below]
+      # Up the taps: the first net with room, near enough, that leaves no flop early
+      set net [$input getNet]
+      set target ""
+      while {1} {
+        set tap [$net getFirstOutput]
+        if {$tap eq "NULL" || ![string match sg13g2_buf_* [[[$tap getInst] getMaster] getName]]} break
+        set tap_name [[$tap getInst] getName]
+        set upper [[[$tap getInst] findITerm A] getNet]
+        # A clock gate drives weakly, so nothing more is hung on its own net
+        if {$upper eq "NULL" || [$upper getFirstOutput] eq "NULL" ||
+            ![string match sg13g2_buf_* [[[[$upper getFirstOutput] getInst] getMaster] getName]]} break
+        set gain [expr {$head_arrival - [get_property [sta::find_pin $tap_name/A] arrival_max_rise]}]
+        if {$earliest - $gain < [dict get $median $clock] - $max_late} break
+        set upper_loads [lmap load [$upper getITerms] { if {[$load getIoType] ne "INPUT"} continue; set load }]
+        lassign [net_driver_xy $upper] x0 y0
+        if {[llength $upper_loads] < $max_fanout && [route_length [clock_route $x $y $x0 $y0]] <= $limit} {
+          set target $upper
+          break
+        }
+        set net $upper
+      }
+      if {$target eq ""} continue
+      $input disconnect
+      $input connect $target
+      incr moved
+    }
+    if {!$moved} break
+    incr hoisted $moved
+  }
+  return $hoisted
+}
+
 # ROUTED NETS
 
 # Inserts a buffer of cell at the driver of each net that breaks a slew or load limit in the

@@ -27,7 +27,9 @@ set cts_wire_length 350            ;# um of clock wire, through channel mouths, 
 set cts_gate_wire_length 60        ;# um that a clock gate drives before a buffer beside it
 set cts_repeater sg13g2_buf_8
 set cts_driver_slew 0.150          ;# ns at the slow corner on estimated wires, above which a driver gets cts_root_buffer
-set cts_leaf_skew 0.50             ;# ns at the slow corner on estimated wires, by which a flop may lead its clock's 99th percentile
+set cts_late_branch 0.22          ;# ns at the slow corner on estimated wires, by which a flop may trail its clock's median
+set cts_hoist_length 400           ;# um of wire at most from a net to a late branch hung on it, as a trunk leg (up to 380 um)
+set cts_leaf_skew 0.45             ;# ns at the slow corner on estimated wires, by which a flop may lead its clock's 99th percentile
 set cts_delay_buffer sg13g2_buf_4
 
 # CLOCK BUDGET
