@@ -444,13 +444,13 @@ run's placement, with legal places first, the same branch gets no repeater.
   ``66842f2`` had the key bank's memory controls by the west key macros 24 buffers deep
   (3.427 ns) and the time counter's ``tod`` registers behind two repeaters on a 471 um wire
   (3.248 ns), against a mean of 2.878 ns.
-- Each flop whose clock pin is more than 0.45 ns ahead of the arrival that 99% of its clock's flops reach, at the slow
-  corner on estimated wires, gets a ``sg13g2_buf_4`` in front of it (in front of its leaf buffer
-  where every load of the leaf is such a flop), in up to three rounds. Only flop clock pins are
-  measured and padded. The first build measured every register clock pin, clock gates and
-  macros included, against the latest one: a few late outliers then delayed nearly every leaf,
-  pads stacked on the gate trees, and 6,771 pads raised the mean insertion by about 0.3 ns
-  without cutting the skew (0.944 ns at the slow corner on extracted wires).
+- Each flop whose clock pin is more than 0.45 ns ahead of the arrival that 99% of its clock's
+  flops reach, at the slow corner on estimated wires, gets a ``sg13g2_buf_4`` in front of it (in
+  front of its leaf buffer where every load of the leaf is such a flop), in up to three rounds.
+  Only flop clock pins are measured and padded. The first build measured every register clock
+  pin, clock gates and macros included, against the latest one: a few late outliers then delayed
+  nearly every leaf, pads stacked on the gate trees, and 6,771 pads raised the mean insertion by
+  about 0.3 ns without cutting the skew (0.944 ns at the slow corner on extracted wires).
 
 Budget
 ^^^^^^

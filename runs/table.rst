@@ -333,3 +333,38 @@ overflowing edges, area the standard cell area in the database.
      - 0
      - 0
      - 1,849,607
+   * - make signoff at 4b54c26, placement (:doc:`route_fifth`)
+     - -0.197
+     - -0.354
+     - not recorded
+     - 0
+     - not run
+     - 1,649,714
+   * - make signoff at 4b54c26, clock tree and shift-mode hold (:doc:`route_fifth`)
+     - +0.035
+     - 0.000
+     - +0.030
+     - not run
+     - not run
+     - 1,821,957
+   * - make signoff at 4b54c26, global route (:doc:`route_fifth`)
+     - -0.001
+     - -0.002
+     - not recorded
+     - 0
+     - not run
+     - 1,846,727
+   * - make signoff at 4b54c26, closure on extracted wires, before (:doc:`route_fifth`)
+     - +0.112
+     - 0.000
+     - -0.035
+     - not run
+     - not run
+     - not recorded
+   * - make signoff at 4b54c26, sign-off of the base (:doc:`route_fifth`)
+     - +0.111
+     - 0.000
+     - +0.020
+     - 0
+     - 0
+     - 1,848,269

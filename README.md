@@ -10,62 +10,56 @@ design and an ECO revision that answers over-limit NTP clients with a RATE kiss-
 ![Routed layout](runs/layout.png)
 
 The picture is the routed base block without its power grid (`make image`'s commands on the
-database of the recorded run, runs/route_fourth.rst): key macros in the south of both short
+database of the recorded run, runs/route_fifth.rst): key macros in the south of both short
 sides, the limiter table in the north-west, the two reply buffers in the north-east, logic in
 the center, MAC pins on the north edge and host pins on the south edge.
 
 ## Targets and results
 
-The base design is signed off: **SIGNOFF PASS tsr** (29 checks passed, none failed or
-pending) in the recorded run, one `make signoff THREADS=12 RECORD=1` on a fresh clone with an
-empty build folder (runs/route_fourth.rst, runs/signoff.csv). The run began at commit
-`66842f2`; its closure crashed in OpenSTA after detailed routing, and the same make on the
-same clone at commit `6ff9a2d`, whose change touched no earlier stage's inputs, went on from
-the closure. One project check is not met: the layout check's clock skew at the slow corner,
-0.977 ns against the plan's 0.75 ns (signoff/pending, *Closed and open*), so `make signoff`
-itself does not pass.
+Both revisions are signed off in the recorded run, one `make signoff THREADS=12 RECORD=1` on a
+fresh clone of commit `4b54c26` with an empty build folder (runs/route_fifth.rst,
+runs/signoff.csv): **SIGNOFF PASS tsr** (29 checks passed, none failed or pending) and
+**SIGNOFF PASS tsr_eco** (30 checks passed), and every project check passes, the layout check's
+clock budget at every corner included. signoff/pending is empty.
 
-The ECO revision, which answers over-limit NTP clients with a RATE kiss-of-death (signed for
-authenticated clients), is signed off too: **SIGNOFF PASS tsr_eco** (30 checks passed) in the
-same make. Its change list (flow/tsr/eco.tcl), applied to the base's routed database, added 253
-instances and moved none (flags 42, decision 8, header overrides 172, identity 7, buffers 24),
-against at most 300; `equiv` and `rtl` pass against the patched RTL and its synthesis, and
+The ECO revision answers over-limit NTP clients with a RATE kiss-of-death (signed for
+authenticated clients). Its change list (flow/tsr/eco.tcl), applied to the base's routed
+database, added 253 instances by sign-off's count (254 with one antenna diode from the flow's
+antenna repair) and moved none (flags 42, decision 8, header overrides 172, identity 7, buffers
+24), against at most 300; `equiv` and `rtl` pass against the patched RTL and its synthesis, and
 `frozen` finds no change to placement, clock tree, ports, pins, pin order, outline or TopMetal1
-beyond the two new flops. Its grid check and scan shift pass. Its four-state simulation failed
-in the recorded make because the check expected the base's ID register value (0x54535201); the
-check now takes each revision's ID, and on the recorded ECO netlist it passes (`make xsim` with
-the revision's ID on the recorded build, commit `7ef91f5`).
+beyond the two new flops. Its grid check, scan shift, four-state simulation and layout check
+pass.
 
-Release 1.0 is both revisions of the recorded run. `signoff run --release` passes for each on
-its recorded database: **SIGNOFF PASS tsr** (30 checks, `record` included, from a clone of
-commit `32deaae`) and **SIGNOFF PASS tsr_eco** (31 checks, from the recorded clone at commit
-`7ef91f5`). The project's own layout check still finds the base's clock skew at the slow
-corner over the plan's budget (below); it is listed, not waived.
+Release 1.1 is both revisions of this run. `signoff run --release` passes for each on its
+recorded database: **SIGNOFF PASS tsr** (30 checks, `record` included, from a clone of commit
+`f913e8b`) and **SIGNOFF PASS tsr_eco** (31 checks, in the recorded clone at commit
+`0fbd42f`). Release 1.0 (commit `c2df518`) was the previous pass's run.
 
 Every figure below is from the recorded run.
 
 | target | specification | base | ECO revision | run |
 |---|---|---|---|---|
-| core clock, setup | 7.518 ns, slow corner, 5% OCV | +0.178 ns (slow), +2.264 (typical), +3.103 (fast) | +0.177 ns (slow), +2.264 (typical), +3.130 (fast) | sign-off `slack` |
-| core clock, hold | no violation at any corner | +0.023 ns (fast), +0.062 (typical), +0.094 (slow) | +0.019 ns (fast), +0.058 (typical), +0.088 (slow) | sign-off `slack` |
+| core clock, setup | 7.518 ns, slow corner, 5% OCV | +0.111 ns (slow), +2.280 (typical), +3.127 (fast) | +0.101 ns (slow), +2.283 (typical), +3.128 (fast) | sign-off `slack` |
+| core clock, hold | no violation at any corner | +0.020 ns (fast), +0.062 (typical), +0.102 (slow) | +0.020 ns (fast), +0.061 (typical), +0.100 (slow) | sign-off `slack` |
 | recovery and removal | met in both modes | met | met | sign-off `slack` |
-| shift mode | 20 MHz, both clocks | setup +4.135 ns (slow); hold as above | setup +4.135 ns (slow); hold as above | sign-off `slack` |
+| shift mode | 20 MHz, both clocks | setup +4.138 ns (slow); hold as above | setup +4.138 ns (slow); hold as above | sign-off `slack` |
 | fabric clock | 10.0 ns | met in both modes at every corner | met in both modes at every corner | sign-off `slack` |
-| cells | about 30,000 (estimate) | planned 66,535 logic cells (first synthesis, doc/plan.rst); measured 71,082 logic cells, 76,856 synthesized, 97,342 placed | 71,022 logic cells, 76,760 synthesized, 97,595 placed | sign-off `size`, `placement` |
+| cells | about 30,000 (estimate) | planned 66,535 logic cells (first synthesis, doc/plan.rst); measured 71,082 logic cells, 76,856 synthesized, 97,260 placed | 71,022 logic cells, 76,760 synthesized, 97,514 placed | sign-off `size`, `placement` |
 | answered at full authenticated rate, both ports | 100% | 100% | 100% (revision bench) | bench `+test=workload` |
 | authenticated exchange latency | at most 81 cycles | 78 cycles | 78 cycles | bench `+test=latency` |
 | outline | die 4,037.04 x 1,345.68 um (5,432,000 to 5,433,000 um2) | 5,432,564 um2; core 3,976.32 x 1,285.20 um, 58.4% utilization | the base's | sign-off `goals`, `placement` |
-| ECO size | at most 300 instances added or moved | | 253 added, 0 moved; placement, clock tree, ports, pins, pin order, outline and TopMetal1 frozen; grid shapes as the base | sign-off `goals`, `frozen` |
-| clock tree | plan's budget: mean insertion 3.5 ns, skew 0.75 ns at every corner | slow 2.878 / 0.977 ns (skew over), typical 1.816 / 0.605, fast 1.225 / 0.405 (`clk_core` flops); sign-off latency 2.741 ns | not measured by the layout check, which `make eco-signoff` does not run; sign-off latency 2.741 ns, the two new flops on existing leaves (`frozen`) | `make check-layout`, sign-off `clocks` |
-| clock-pin slew | 150 ps at typical | 100.0 ps (worst of 13,810 clock pins); 111 ps on the tree (project check) | 100.0 ps | sign-off `clocks`, `make check-layout` |
-| port skew | 500 ps with macros | 353 ps | 356 ps | sign-off `clocks` |
-| slew, load, fanout | Liberty and SDC limits | met; worst load 276.9 fF at the slow corner (300) | met; worst load 276.9 fF | sign-off `electrical` |
+| ECO size | at most 300 instances added or moved | | 253 added (254 with one antenna diode), 0 moved; placement, clock tree, ports, pins, pin order, outline and TopMetal1 frozen; grid shapes as the base | sign-off `goals`, `frozen` |
+| clock tree | plan's budget: mean insertion 3.5 ns, skew 0.75 ns at every corner | among `clk_core` flops, mean / skew: slow 2.874 / 0.579 ns, typical 1.816 / 0.365, fast 1.227 / 0.251; to macro clock pins 0.428 ns (slow); sign-off latency 2.737 ns | slow 2.875 / 0.579 ns, typical 1.816 / 0.364, fast 1.228 / 0.250; to macro clock pins 0.428 ns (slow), from the layout check on the revision; sign-off latency 2.738 ns; the two new flops on existing leaves (`frozen`) | `make check-layout`, sign-off `clocks` |
+| clock-pin slew | 150 ps at typical | 95.9 ps (worst of 13,810 clock pins); 113 ps on the tree (project check) | 95.9 ps | sign-off `clocks`, `make check-layout` |
+| port skew | 500 ps with macros | 224 ps | 226 ps | sign-off `clocks` |
+| slew, load, fanout | Liberty and SDC limits | met; worst load 271.6 fF at the slow corner (300) | met; worst load 271.6 fF | sign-off `electrical` |
 | port buffers | a buffer at each switching port | every one | every one | sign-off `electrical` |
 | static IR drop | 3% per rail | 0.062% (0.74 mV) | 0.062% | sign-off `ir` |
-| power | | 55.3 mW in the bench workload (clock 21.3 mW) | 55.3 mW | sign-off `power` |
+| power | | 55.2 mW in the bench workload (clock 21.2 mW) | 55.2 mW (clock 21.2 mW) | sign-off `power` |
 | DRC, LVS, antenna, routing | clean | clean (kit's extra rules not run, as in a release of this size) | clean | sign-off `drc`, `lvs`, `antenna`, `routing` |
 | equivalence | with synthesis and with the RTL | both pass | both pass, against the patched RTL and its synthesis | sign-off `equiv`, `rtl` |
-| global route overflow | 0 | 0 | | runs/route_fourth.rst |
+| global route overflow | 0 | 0 | | runs/route_fifth.rst |
 | coverage | 90% lines and branches | 98.5% lines, 97.8% branches | 98.5% lines, 97.8% branches (revision bench) | sign-off `coverage` |
 | mutants | caught | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` |
 
@@ -90,43 +84,41 @@ The ECO revision's RTL change is a patch, eco/kod.patch, that make applies to a 
 
 ## Closed and open
 
-Closed in this pass (runs/route_fourth.rst), against the run of `57068cb` that ended the last
-one (setup +0.187 ns, hold +0.024, loads and clock-pin slew met, SIGNOFF FAIL on the die area,
-on a fanout of 9 at two scan enable buffers in the shift mode, and on pending rows with nothing
-left under them):
+Closed in this pass (runs/route_fifth.rst), against the recorded run of `66842f2` that ended
+the last one (SIGNOFF PASS for both revisions, and the layout check's clock skew at the slow
+corner, 0.977 ns among the `clk_core` flops and 0.772 ns to the macro clock pins, against the
+plan's 0.75 ns):
 
-- Die area: the floorplan stage had derived the outline again from each build's cells, and
-  the header sample's 716 flops grew the die to 5,555,300 um2. The stage now sets the outline
-  fixed at RTL freeze, and the floorplan check compares it.
-- Fanout in the shift mode: a clock gate cloned by placement repair added a load to a scan
-  enable net that the functional SDC holds constant. The closure now counts and repairs
-  fanout with the test controls free.
-- Clock delay step: 6,771 pads had raised the insertion without cutting the skew; the step now
-  pads only flops that lead their clock's 99th percentile (32 pads), and the mean insertion at
-  the slow corner fell from 3.236 to 2.878 ns.
-- Setup, hold, load and clock-pin slew, open in the recorded run before (runs/route_second.rst),
-  pass: the flow extracts and times as sign-off does, repair never uses `sg13g2_buf_1`, and
-  the clock tree mends its long wires (runs/route_third.rst).
+- Clock skew at the slow corner: 0.579 ns among the flops and 0.428 ns to the macro clock pins
+  (typical 0.365 / 0.280, fast 0.251 / 0.217). The tree stage had read the constraints before
+  the tree, so its wire and delay steps measured ideal clocks, and its repeater step routed
+  from unlegalized buffer places; it now legalizes first, propagates the clocks, and hangs
+  late branches higher up their own trees. The pending row is gone.
 
-Open, in signoff/pending with its figure and cause: the layout check's clock skew at the slow
-corner, 0.977 ns among the `clk_core` flops and 0.772 ns to the macro clock pins against the
-plan's 0.75 ns. 17 flops at the ends of long branches arrive after 3.25 ns. Three delay steps
-were tried and none reaches the budget; the next attempt is at those branches. Sign-off's
-setup, hold and port skew pass on this tree.
+Open and noticed, none of it a miss of a limit:
 
-The ECO revision has no open item in its sign-off. The project's layout check (clock budget,
-geometry) is not part of `make eco-signoff` and was not run on it; its tree is the base's with
-two flops added on existing leaves. Its hold slack at the fast corner is +0.019 ns (the base
-has +0.023 ns on the same port input path), the smallest margin of either revision.
+- Setup at the slow corner is +0.111 ns (+0.178 ns in the last pass; +0.101 ns in the ECO
+  revision, on the same path to another bit). The worst path, `g_port[1].u_builder.w1_job` into
+  its reply buffer's write data, spends 2.7 ns in nine buffers of `w1_job`'s repair tree (913
+  loads behind 162 buffers, up to 10 levels) and has three stages with output slews over 0.5 ns
+  (0.910 ns at an `sg13g2_nand4_1` on 49 fF); the next path, `u_host.req_word[3]` (+0.132 ns),
+  has four, up to 1.311 ns. Trees planned by place were tried in the third pass and lost 2.3
+  ns; upsizing those drivers in the closure and a tree that follows the critical loads are the
+  next attempts.
+- Hold at the fast corner is +0.020 ns in the base (`mac0_rx_tvalid` to
+  `g_port[0].u_parser.beat_valid`) and +0.020 ns in the ECO revision on the same path, the
+  smallest margin of the block.
+- The flow's OpenSTA counts antenna diodes in a net's fanout, and sign-off does not (its
+  note: diodes count as capacitance, not as fanout), so the flow's fanout repair can add a
+  buffer that sign-off would not ask for.
 
 What was run and what was not: the recorded `make signoff` (flow, each revision's whole
-sign-off run, every own check, the ECO grid check and the pin order of both revisions),
-then, on the same build, `signoff run --release` for each revision, `make handoff` (the views of
-both revisions, not committed; their Liberty views were not timed against sign-off in this
-pass) and `make xsim` of the ECO netlist with the revision's ID. The picture is from
-`make image`'s two commands on the recorded database, run by hand beside the make. The
-model-level proof of the surviving predictor mutant (`make prove-predictor-mutant`) was not
-run in this pass.
+sign-off run, every own check, the layout check on both revisions, the ECO grid check and the
+pin order of both revisions), then `signoff run --release` for each revision on the same build.
+`make prove-predictor-mutant` passed (k-induction, 5 minutes 18 seconds) and `make
+prove-predictor-mutant-bad` failed at step 2, as it must, on this pass's RTL. The picture is
+from `make image`'s two commands on a copy of the recorded database, run by hand beside the
+make. `make handoff` was not run in this pass.
 
 The project's own checks, each seen to fail on its bad input:
 
@@ -168,17 +160,20 @@ sign-off and is required.
     make image       # the layout picture in runs/
     make eco-synth   # the ECO revision's RTL: patched copy and its synthesis against the base
     make eco         # the ECO revision's layout: the change list on the base's routed database
-    make eco-signoff # the ECO revision's sign-off run, grid check, scan shift, four-state run
+    make eco-signoff # the ECO revision's sign-off run, grid check, scan shift, four-state run,
+                     # layout check
 
 `make ci` runs `signoff run signoff/tsr.toml --only lock,design,bench,coverage,mutants`, the
 flow through global placement (which fails on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), the floorplan check and its
-failing case, and `signoff run --early` on the placed database. Build products go to build/;
-a stage is redone when the content of its inputs changes. `make signoff RECORD=1` also renews
-runs/signoff.csv. The recorded `make signoff` on 12 threads took 3 hours 52 minutes in its two invocations: the base's flow to GDS 2 hours 8 minutes
-(detailed routing 51 minutes), its sign-off run 33 minutes with the own checks beside it and
-the clock checks 6 more, the ECO revision's synthesis and layout stage 34 minutes, and its
-sign-off run and checks 32.
+failing case, and `signoff run --early` on the placed database. Build products go to build/; a
+stage is redone when the content of its inputs changes. `make signoff RECORD=1` also renews
+runs/signoff.csv. The recorded `make signoff` on 12 threads took 4 hours 16 minutes in one
+invocation: the base's flow to GDS 2 hours 23 minutes (detailed routing 58 minutes), its
+sign-off run 27 minutes with the own checks beside it and the layout check about 13 more, the
+ECO revision's synthesis and layout stage about 32 minutes, its sign-off run 27 minutes, and
+its checks and the pin order 14; the base's release run shared the machine from the base's
+sign-off on (runs/route_fifth.rst).
 
 ## Layout of the repository
 
