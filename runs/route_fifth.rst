@@ -334,7 +334,10 @@ What failed or was not run
   base and +0.101 ns in the revision.
 - Which clock branches the new hoisting step moved is not logged by name, so its effect on
   single paths was not traced.
-- ``make handoff`` was not run in this pass, so no views were written from this run.
+- ``make handoff THREADS=8`` ran after the release runs on the recorded build and wrote the
+  views of both revisions in 10 minutes (GDS, LEF, Liberty at the slow, typical and fast
+  corners, netlist, SPEF for each corner, SDC for each mode, pin list). The Liberty views were
+  not timed against sign-off's figures in this pass; the views are not committed.
 - Sign-off itself leaves out the kit's extra DRC rules (a design of over 10,000 cells) and
   density, checks the SRAM macros as black boxes in LVS and DRC, and computes power without
   glitches; its notes in each run say so.

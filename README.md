@@ -118,7 +118,8 @@ pin order of both revisions), then `signoff run --release` for each revision on 
 `make prove-predictor-mutant` passed (k-induction, 5 minutes 18 seconds) and `make
 prove-predictor-mutant-bad` failed at step 2, as it must, on this pass's RTL. The picture is
 from `make image`'s two commands on a copy of the recorded database, run by hand beside the
-make. `make handoff` was not run in this pass.
+make. `make handoff THREADS=8` then wrote the views of both revisions from the recorded build
+(not committed; their Liberty views were not timed against sign-off in this pass).
 
 The project's own checks, each seen to fail on its bad input:
 
