@@ -21,7 +21,7 @@ export SDC_FILES = $(FLOW_SDC)
 export TMPDIR = /tmp
 
 .DELETE_ON_ERROR:
-.PHONY: ci bench synth scan floorplan global stitch place cts groute droute closure antenna final signoff handoff ci-flow check-sdc check-floorplan test-check-floorplan early image clean-flow FORCE
+.PHONY: ci bench synth scan floorplan global spares stitch place cts groute droute closure antenna final signoff handoff ci-flow check-sdc check-floorplan test-check-floorplan early image clean-flow FORCE
 
 # CONTINUOUS INTEGRATION
 ci: bench ci-flow test-check-floorplan
@@ -35,6 +35,7 @@ synth: $(OUT)/synth.v
 scan: $(OUT)/scan.odb
 floorplan: $(OUT)/floorplan.odb
 global: $(OUT)/place_global.odb
+spares: $(OUT)/spares.odb
 stitch: $(OUT)/stitch.odb
 place: $(OUT)/place.odb
 cts: $(OUT)/cts.odb
@@ -43,7 +44,7 @@ droute: $(OUT)/droute.odb
 closure: $(OUT)/closure.odb
 antenna: $(OUT)/antenna.odb
 final: $(OUT)/final.odb
-ci-flow: global check-sdc check-floorplan
+ci-flow: global spares check-sdc check-floorplan
 
 # A stage runs again when the content of its inputs changes. Each stamp holds a hash of the
 # inputs and of the tool versions, and is rewritten only when that hash changes.
@@ -81,8 +82,15 @@ $(OUT)/place_global.stamp: $(OUT)/floorplan.odb FORCE
 $(OUT)/place_global.odb: $(OUT)/place_global.stamp
 	$(call run,place_global,$(OPENROAD) flow/place_global.tcl)
 
-$(OUT)/stitch.stamp: $(OUT)/place_global.odb FORCE
-	$(call stamp,$(OUT)/place_global.odb $(FLOW_SDC) flow/stitch.tcl $(FLOW_LIB))
+# Spare cells for the kiss-of-death revision, at their sites from global placement
+SPARES_LIB = flow/spares.tcl flow/lib/netlist.tcl flow/$(DESIGN)/spares.tcl flow/$(DESIGN)/records.tcl flow/$(DESIGN)/clock.tcl rtl/$(DESIGN)_pkg.sv
+$(OUT)/spares.stamp: $(OUT)/place_global.odb FORCE
+	$(call stamp,$(OUT)/place_global.odb $(SPARES_LIB) $(FLOW_LIB))
+$(OUT)/spares.odb: $(OUT)/spares.stamp
+	$(call run,spares,$(OPENROAD) flow/spares.tcl)
+
+$(OUT)/stitch.stamp: $(OUT)/spares.odb FORCE
+	$(call stamp,$(OUT)/spares.odb $(FLOW_SDC) flow/stitch.tcl $(FLOW_LIB))
 $(OUT)/stitch.odb: $(OUT)/stitch.stamp
 	$(call run,stitch,$(OPENROAD) flow/stitch.tcl)
 
@@ -137,7 +145,8 @@ $(OUT)/final.odb: $(OUT)/final.stamp
 
 # SIGN-OFF
 # The whole sign-off run, then every check of the project's own, then the same for the ECO
-# revision on this base, and the pin order of both. Each runs even when an earlier one fails, and
+# revision on this base, the pin order of both, and both revisions' hand-off views with their
+# check. Each runs even when an earlier one fails, and
 # the target fails if any did. The checks that need no sign-off output run one
 # after another beside the sign-off run, each into a log of its own that is shown when both end;
 # the clock checks read the sign-off run's extracted parasitics of each corner, so they come last.
@@ -168,6 +177,12 @@ signoff: $(OUT)/final.odb
 	$(MAKE) --no-print-directory eco-signoff $(if $(RECORD),ECO_RECORD=1) || { echo "== eco-signoff FAILED"; status=1; }; \
 	echo "== pin order of both revisions"; \
 	$(MAKE) --no-print-directory check-pin-order test-pin-order || { echo "== check-pin-order FAILED"; status=1; }; \
+	echo "== hand-off views of both revisions from their sign-off parasitics, and their check"; \
+	$(MAKE) --no-print-directory handoff HANDOFF_SIGNOFF_BASE=$(SIGNOFF_PARASITICS) \
+	  HANDOFF_SIGNOFF_ECO=$(ECO_SIGNOFF_OUT)/parasitics || { echo "== handoff FAILED"; status=1; }; \
+	$(MAKE) --no-print-directory check-handoff test-check-handoff || { echo "== check-handoff base FAILED"; status=1; }; \
+	$(MAKE) --no-print-directory check-handoff HANDOFF_VIEWS=$(HANDOFF)/eco HANDOFF_ODB=$(ECO_OUT)/final.odb \
+	  HANDOFF_PARASITICS=$(ECO_SIGNOFF_OUT)/parasitics || { echo "== check-handoff eco FAILED"; status=1; }; \
 	exit $$status
 
 # HAND-OFF VIEWS
@@ -185,15 +200,19 @@ define handoff_views
 	done
 	@for view in spef lef slow typ fast; do \
 	  echo "handoff: $(2) $$view"; \
-	  env FLOW_OUT=$(1) HANDOFF_DIR=$(2) HANDOFF_VIEW=$$view $(OPENROAD) flow/handoff.tcl > $(1)/logs/handoff_$$view.log 2>&1 \
+	  env FLOW_OUT=$(1) HANDOFF_DIR=$(2) HANDOFF_VIEW=$$view HANDOFF_PARASITICS=$(3) $(OPENROAD) flow/handoff.tcl > $(1)/logs/handoff_$$view.log 2>&1 \
 	    || { grep -E "FLOW FAIL|ERROR|Error" $(1)/logs/handoff_$$view.log | tail -n 20; exit 1; }; \
 	done
 	ls -l $(2)
 endef
+# After a sign-off run the Liberty views are written from its parasitics, one folder for each
+# revision; without one the flow extracts.
+HANDOFF_SIGNOFF_BASE ?=
+HANDOFF_SIGNOFF_ECO ?=
 handoff: $(OUT)/final.odb
-	$(call handoff_views,$(OUT),$(HANDOFF)/base)
+	$(call handoff_views,$(OUT),$(HANDOFF)/base,$(HANDOFF_SIGNOFF_BASE))
 	$(MAKE) --no-print-directory eco
-	$(call handoff_views,$(HANDOFF_ECO_OUT),$(HANDOFF)/eco)
+	$(call handoff_views,$(HANDOFF_ECO_OUT),$(HANDOFF)/eco,$(HANDOFF_SIGNOFF_ECO))
 
 # CHECKS
 # Each mode's constraints on the placed design: every name matches, every exception covers a

@@ -722,3 +722,102 @@ stratum and reference ID of each slot's header sample are forced while that flag
 serves the header that the engine signs and the header that is sent alike (two sample
 registers' 42 bits per port, no new flop). The RTL change is eco/kod.patch, which make applies
 to a copy of the frozen RTL; the layout change is the change list flow/tsr/eco.tcl.
+
+Spare cells for the kiss-of-death
+---------------------------------
+
+The base layers are released before the customer approves the kiss-of-death, so the base
+carries spare cells for exactly that change, and the revision is made by rewiring them in metal
+and vias alone. Both revisions then share one set of base-layer masks.
+
+Every spare stands for one gate, flop or diode of the change list (flow/tsr/eco.tcl), as the
+same cell, at the place where the change list puts it. A margin is added only where a figure of
+the base's placement or repair decides how many cells of a type the change list makes. There
+is no general reserve. The sites are found by query on the globally placed design. Figures
+quoted from release 1.1 come from its recorded build (the fifth routed pass).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 30 36
+
+   * - site
+     - placed at
+     - change list
+     - margin and its reason
+   * - flags, one for each builder
+     - the centre of the builder's eight ``buf_free`` registers
+     - ``or2_1`` x7, ``and2_1`` x6, ``a221oi_1`` x2, ``a22oi_1`` x2, ``o21ai_1``,
+       ``a21o_1`` x2, the occupancy flop
+     - none. The compare reads the eight taken flags, whose nets carry one load each.
+   * - trunk, one for each builder
+     - the centre of its port's two decision sites
+     - ``buf_8``
+     - none. A new flop drives its loads through a trunk buffer when their centre lies more
+       than 150 um away. The occupancy flop stands by ``buf_free[0]``, about 240 um from
+       both decision sites of its port on release 1.1's global placement, but the change
+       list places its loads between it and their other inputs, so placement decides
+       whether each trunk is used.
+   * - decision, one for each port and request slot
+     - the centre of dispatch's loads of the slot's ``lim_over`` register
+     - ``nor2_1``, ``nor2b_1``
+     - ``nor2b_1`` x1. The override takes one gate for each net of the flag that reaches
+       dispatch. Each flag has one such net in release 1.1, with both dispatch loads on the
+       register's own output, but hold or load repair in another base can put a buffer in
+       front of one of them.
+   * - driver, one for each port and request slot
+     - the slot's ``lim_over`` register
+     - ``buf_4``
+     - none. A net whose loads the override takes is routed again in full, and one whose
+       pins, with the new loads that join it, span over 400 um gets a buffer beside its
+       driver to stay under the load limit. The flag's net also feeds the header's flag
+       buffer, and in release 1.1's revision the four flag nets spanned 626 to 945 um.
+   * - header, one for each parser and request slot
+     - each of the slot's 42 leap, stratum and reference ID sample registers, and the
+       centres of the flag's tree
+     - one ``or2_2`` (bit forced to 1) or ``nor2b_2`` (forced to 0) per register, 13 and 29
+       per slot; ``buf_4`` x7 (the flag's buffer and a tree of six for its 42 loads at a
+       fanout of 8); one ``antennanp`` at the flag's buffer
+     - none. One gate sits at each register's output, so the count follows the fields, not
+       the placement. The gate type follows the register's polarity, which synthesis of the
+       frozen RTL fixes. Release 1.1's revision needed one diode, on the longest flag net.
+   * - identity
+     - the centre of ``u_host.ahb_hrdata[0]`` and ``[1]``
+     - ``nor2_1``, ``nor4_1`` x2, ``nor3_1``, ``and4_1``, ``nor2b_1``, ``or2_1``
+     - none. Each of ``ahb_haddr[2]`` to ``[11]`` gains one load, and the fullest of their
+       nets carry 6 of the 8 loads that the fanout limit allows.
+
+This comes to 267 spares: 2 flops, 227 gates, 34 buffers and 4 diodes. By the cells' LEF
+areas they take 3,290 um\ :sup:`2`, and their 109 tie cells 791 more (placed on release 1.1's
+global placement). Against the frozen core of 5.110 mm\ :sup:`2`, where release 1.1's cells and
+macros take 58.4%, utilization rises by 0.08 points.
+
+The spares are placed by flow/spares.tcl after global placement and before scan stitching,
+so that detailed placement legalizes them, the chains take the flops, and the clock tree and
+routing see them. Spare gates are named ``spare_SITE_CELL_N``, their inputs are tied low
+through ``sg13g2_tielo`` cells (at most 8 pins a tie, within 20 um), their outputs are left
+open, and they are held with dont_touch so that repair neither sizes nor removes them. The flops
+are not held, since the tree builder stops on a held sink.
+
+The occupancy flops carry the revision's register names in the base already,
+``g_port[P].u_builder.buf_over_half$_DFF_PN0_``. Each is a ``sg13g2_sdfrbp_1`` on the
+builder's own reset net, with its D tied low, its clock on the root of ``clk_core`` before the
+tree, so that it lands on a leaf of the free-running register tree and never below a clock
+gate, and its scan input and output in a chain. In the base it holds 0 in every cycle and feeds
+only the next scan input, which functional mode does not read, so the base's ``equiv`` and
+``rtl`` compare it with nothing. In the revision only its D moves to the occupancy compare, so
+``equiv`` and ``rtl`` pair it with the revision's RTL register by name, and [frozen] sees no
+cell removed or added. The run record shows from both checks' unproved points that neither
+flop was left to random runs. A gated register would need a spare flop and a spare mux, but
+the change has none. The layout check counts the spare flops of each clock and fails on any
+below a clock gate.
+
+The metal-only revision runs the change list of release 1.1 up to the point where every new
+gate has a place and each input a net. Each new gate is then replaced by a free spare of the
+same cell: pairs of gate and spare are taken in order of distance, so that every gate gets the
+nearest spare that no nearer gate took. The spare's inputs leave their tie and take the gate's
+nets, its output takes the gate's output net, and the gate is deleted. Nothing is placed and
+fill stays. Every net that gains or loses a pin is routed again, and antennas on the new nets
+are repaired by the router's layer jumpers. The all-layer change list of release 1.1 stays
+available on the same base (``make eco ECO_MODE=all``), with the occupancy flops taken from the
+base. Sign-off of the metal-only revision holds the base layers, placement, clock tree, ports,
+pins and outline frozen, and its goals hold added and moved cells at zero.

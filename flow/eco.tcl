@@ -21,47 +21,14 @@ set hold_buffer sg13g2_dlygate4sd3_1
 set scan_hold_margin 0.1           ;# ns on placement estimates at a new scan link
 set started [clock seconds]
 
-# NAMES
-# The database keeps the escapes that Verilog puts before brackets. The change list and the
-# reports use plain names.
-proc escaped {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
+# A metal-only revision rewires the base's spare cells and adds none. The all-layer revision
+# places new cells among the base's.
+set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "metal"}]
+if {$eco_mode ni {metal all}} { fail "eco: ECO_MODE is $eco_mode, not metal or all" }
+puts "eco: mode $eco_mode"
 
-proc plain {name} {
-  return [string map {\\ ""} $name]
-}
-
-proc master_name {inst} {
-  return [[$inst getMaster] getName]
-}
-
-proc is_register {inst} {
-  return [regexp {^sg13g2_s?dfrbp} [master_name $inst]]
-}
-
-# Flops, latches, clock gates and macros end the cones that the change list looks through.
-proc is_sequential {inst} {
-  return [expr {[[$inst getMaster] isBlock] || [regexp {^sg13g2_(s?dfrbp|sdfbbp|dl[hl]|s?lgcp)} [master_name $inst]]}]
-}
-
-proc is_buffer {inst} {
-  return [regexp {^sg13g2_(buf|dlygate)} [master_name $inst]]
-}
-
-# Registers of the base by the name of their output, with and without the suffix of their type
-set registers {}
-foreach inst [$block getInsts] {
-  if {![is_register $inst]} continue
-  set name [plain [$inst getName]]
-  dict set registers $name $inst
-  if {[regexp {^(.*)\$_\w+_$} $name -> short]} { dict set registers $short $inst }
-}
-
-proc register {name} {
-  if {![dict exists $::registers $name]} { fail "eco: no register $name in the base" }
-  return [dict get $::registers $name]
-}
+source flow/lib/netlist.tcl
+index_registers
 
 # Registers of the revision's netlist, by full name, with their cells
 set revision_registers {}
@@ -72,89 +39,6 @@ while {[gets $channel line] >= 0} {
   }
 }
 close $channel
-
-# SIGNALS
-# A signal is a net and whether that net carries its inverse. A flop that resets to 1 is mapped
-# as an inverted flop: its value is on Q_N, and its D pin takes the inverse of the next value.
-proc resets_high {inst} {
-  return [regexp {\$_DFFE?_[PN][PN]1} [plain [$inst getName]]]
-}
-
-proc register_value {name} {
-  set inst [register $name]
-  set pins [expr {[resets_high $inst] ? {Q_N Q} : {Q Q_N}}]
-  foreach pin $pins inverted {0 1} {
-    set net [[$inst findITerm $pin] getNet]
-    if {$net ne "NULL"} { return [list $net $inverted] }
-  }
-  fail "eco: register $name drives nothing"
-}
-
-proc next_value {name} {
-  set inst [register $name]
-  return [list [[$inst findITerm D] getNet] [resets_high $inst]]
-}
-
-proc port_value {name} {
-  set bterm [$::block findBTerm $name]
-  if {$bterm eq "NULL"} { fail "eco: no port $name" }
-  return [list [$bterm getNet] 0]
-}
-
-proc invert {signal} {
-  lassign $signal net inverted
-  return [list $net [expr {!$inverted}]]
-}
-
-# Input pins on a net, antenna diodes aside
-proc net_loads {net} {
-  return [lmap iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [master_name [$iterm getInst]] eq $::antenna_diode} continue
-    set iterm
-  }]
-}
-
-# The nets that carry one signal: its net ahead of any buffers, then every buffer's output below,
-# those behind a hold buffer last.
-proc family {net} {
-  while {[set driver [$net getFirstOutput]] ne "NULL" && [is_buffer [$driver getInst]]} {
-    set input [[[$driver getInst] findITerm A] getNet]
-    if {$input eq "NULL"} break
-    set net $input
-  }
-  set nets [list $net]
-  set delayed {}
-  for {set i 0} {$i < [llength $nets] + [llength $delayed]} {incr i} {
-    set all [concat $nets $delayed]
-    foreach iterm [net_loads [lindex $all $i]] {
-      set inst [$iterm getInst]
-      if {![is_buffer $inst]} continue
-      set output [[$inst findITerm X] getNet]
-      if {$output eq "NULL"} continue
-      if {[string match sg13g2_buf_* [master_name $inst]] && $i < [llength $nets]} {
-        lappend nets $output
-      } else {
-        lappend delayed $output
-      }
-    }
-  }
-  return [concat $nets $delayed]
-}
-
-proc inst_center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
-proc mean_point {points} {
-  set count [llength $points]
-  return [list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / $count}] \
-    [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / $count}]]
-}
 
 # Where a net's pins are, placed new cells included
 proc net_points {net} {
@@ -198,6 +82,7 @@ set groups {}
 set new_cells {}
 set pending {}
 set places {}
+set buffered_nets {}
 set fixed_points {}
 set overridden {}
 proc eco_group {name} {
@@ -239,68 +124,6 @@ proc gate {master_name inputs} {
   return [list $net 0]
 }
 
-# LOADS BY UNIT
-# A unit is the first level of the hierarchy below the top (g_port[1].u_builder, u_dispatch).
-# A load belongs to the units of the registers, clock gates, macros and ports that its output
-# reaches through logic. Buffers and inverters pass a signal on, and scan inputs belong to none.
-proc unit_of {inst} {
-  set name [plain [$inst getName]]
-  if {[regexp {^(g_\w+\[\d+\]\.u_\w+)\.} $name -> unit] || [regexp {^(u_\w+)\.} $name -> unit]} { return $unit }
-  return $name
-}
-
-proc cone_units {inst} {
-  if {[info exists ::cone_memo($inst)]} { return $::cone_memo($inst) }
-  set ::cone_memo($inst) {}
-  set units {}
-  foreach output [$inst getITerms] {
-    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-    set net [$output getNet]
-    if {[llength [$net getBTerms]]} { dict set units port 1 }
-    foreach iterm [net_loads $net] {
-      set load [$iterm getInst]
-      if {![is_sequential $load]} {
-        foreach unit [cone_units $load] { dict set units $unit 1 }
-      } elseif {[[$iterm getMTerm] getName] ni {SCD SCE}} {
-        dict set units [unit_of $load] 1
-      }
-    }
-  }
-  set ::cone_memo($inst) [dict keys $units]
-  return $::cone_memo($inst)
-}
-
-# Each load of a signal beyond its buffers and inverters: pin, whether it sees the inverse, and
-# its units
-proc signal_loads {signal} {
-  lassign $signal net inverted
-  set work [list [list $net $inverted]]
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [is_register [$driver getInst]]} {
-    set other [[$driver getInst] findITerm [expr {[[$driver getMTerm] getName] eq "Q" ? "Q_N" : "Q"}]]
-    if {[$other getNet] ne "NULL"} { lappend work [list [$other getNet] [expr {!$inverted}]] }
-  }
-  set loads {}
-  while {[llength $work]} {
-    set work [lassign $work entry]
-    lassign $entry net inverted
-    foreach iterm [net_loads $net] {
-      set inst [$iterm getInst]
-      set master [master_name $inst]
-      if {[is_buffer $inst]} {
-        lappend work [list [[$inst findITerm X] getNet] $inverted]
-      } elseif {[string match sg13g2_inv_* $master]} {
-        lappend work [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
-      } elseif {[is_sequential $inst]} {
-        set pin [[$iterm getMTerm] getName]
-        lappend loads [list $iterm $inverted [expr {$pin in {SCD SCE} ? "scan" : [unit_of $inst]}]]
-      } else {
-        lappend loads [list $iterm $inverted [cone_units $inst]]
-      }
-    }
-  }
-  return $loads
-}
 
 # OVERRIDES
 # An override forces a signal to a constant at some loads while a flag is set: an OR with the
@@ -411,8 +234,10 @@ proc register_pin {name pin} {
 # A new register takes the name that synthesis of the revision gives it, so that equivalence
 # pairs it by name, and the scan twin of its cell, as scan replacement gave every other flop. It
 # takes the reset of a neighbour, or a tie where it has none. Its clock leaf and its place in a
-# scan chain are chosen once it is placed, beside the same neighbour's.
+# scan chain are chosen once it is placed, beside the same neighbour's. A base with a spare flop
+# of that name already has it on a free-running leaf and in a chain, and only its D moves.
 set new_registers {}
+set spare_registers {}
 proc new_register {name neighbour d} {
   set found [lmap full [dict keys $::revision_registers] {
     if {![string equal -length [string length "$name\$"] "$name\$" $full]} continue
@@ -422,8 +247,12 @@ proc new_register {name neighbour d} {
   set full [lindex $found 0]
   if {[regexp {\$_DFFE?_[PN][PN]1} $full]} { fail "eco: $full resets to 1, which the change list does not handle" }
   regsub {^sg13g2_df} [dict get $::revision_registers $full] sg13g2_sdf master
-  set inst [new_cell $master $full]
   set other [register $neighbour]
+  if {[dict exists $::registers $full]} {
+    return [take_spare_register [dict get $::registers $full] $master $other $d]
+  }
+  if {$::eco_mode eq "metal"} { fail "eco: the base has no spare flop $full" }
+  set inst [new_cell $master $full]
   if {[regexp {\$_DFFE?_[PN][PN][01]} $full]} {
     set reset [[$other findITerm RESET_B] getNet]
     if {[regexp {^sg13g2_tie} [master_name [[$reset getFirstOutput] getInst]]]} {
@@ -443,6 +272,28 @@ proc new_register {name neighbour d} {
   return [list $net 0]
 }
 
+proc take_spare_register {inst master other d} {
+  set name [plain [$inst getName]]
+  if {[master_name $inst] ne $master} { fail "eco: spare flop $name is [master_name $inst], not $master" }
+  if {![is_tie_net [[$inst findITerm D] getNet]]} { fail "eco: spare flop $name has its D in use" }
+  set own [lindex [family [[$inst findITerm RESET_B] getNet]] 0]
+  set neighbour [lindex [family [[$other findITerm RESET_B] getNet]] 0]
+  if {$own ne $neighbour} { fail "eco: spare flop $name is not on its neighbour's reset" }
+  if {[lindex $d 1]} { set d [gate sg13g2_inv_1 [list A [invert $d]]] }
+  lappend ::pending [list [$inst findITerm D] $d]
+  lappend ::spare_registers $inst
+  dict set ::places $inst [inst_center $inst]
+  dict set ::pinned $inst 1
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL"} { fail "eco: spare flop $name drives nothing" }
+  return [list $net 0]
+}
+
+proc is_tie_net {net} {
+  if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} { return 0 }
+  return [regexp {^sg13g2_tie} [master_name [$driver getInst]]]
+}
+
 # ROUTING STATE
 # Fill goes first, so that the new cells find free sites, and the global router follows every
 # edit from here on, with its own layer capacities as in the base's closure stage. Every cell's
@@ -450,7 +301,8 @@ proc new_register {name neighbour d} {
 proc layout_places {} {
   set state {}
   foreach inst [$::block getInsts] {
-    if {[string match sg13g2_fill_* [master_name $inst]] || [string match sg13g2_decap_* [master_name $inst]]} continue
+    set fill [regexp {^sg13g2_(fill|decap)_} [master_name $inst]]
+    if {$fill && $::eco_mode eq "all"} continue
     dict set state [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
   }
   return $state
@@ -472,7 +324,8 @@ proc with_locked {which command {free {}}} {
   }
 }
 
-remove_fillers
+if {$eco_mode eq "all"} { remove_fillers }
+set pinned {}
 set before [layout_places]
 global_route -start_incremental
 
@@ -546,39 +399,6 @@ proc nearest_leaf {inst point} {
   return $best
 }
 
-# DRIVER BUFFERS
-# A net that an override takes loads from is routed again in full. The long ones, from host
-# registers to the parsers, builders and read mux, came back longer around the existing wires
-# (up to 467 fF on a flop's Q at the slow corner, against 300). Each such net driven by a flop or
-# a weak buffer gets a buffer beside its driver, which takes over all its loads.
-eco_group buffers
-set pinned {}
-set buffered_nets {}
-dict for {net unused} $overridden {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set source [$driver getInst]
-  if {!([is_register $source] || [regexp {^sg13g2_buf_[12]$} [master_name $source]])} continue
-  set points [lmap iterm [$net getITerms] { inst_center [$iterm getInst] }]
-  set xs [lmap point $points { lindex $point 0 }]
-  set ys [lmap point $points { lindex $point 1 }]
-  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$span < $long_net * $dbu} continue
-  set loads [net_loads $net]
-  set output [lindex [gate $eco_buffer [list A [list $net 0]]] 0]
-  set buffer [[$output getFirstOutput] getInst]
-  set input [lindex $pending end 0]
-  set pending [lrange $pending 0 end-1]
-  connect $input $net
-  foreach iterm $loads {
-    connect $iterm $output
-  }
-  dict set pinned $buffer 1
-  dict set places $buffer [inst_center $source]
-  dict set buffered_nets $net $output
-}
-puts "eco: [dict size $pinned] driver buffers on long nets"
-
 # PLACES
 # Each new cell goes to the mean of the existing pins that it drives, of the nearest pins of the
 # existing signals that it reads, and of its new neighbours, which is repeated until the places
@@ -594,7 +414,7 @@ proc nearest {points point} {
 proc is_new_signal {signal} {
   if {$signal eq "tie_high"} { return 0 }
   set driver [[lindex $signal 0] getFirstOutput]
-  return [expr {$driver ne "NULL" && [$driver getInst] in $::new_cells}]
+  return [expr {$driver ne "NULL" && ([$driver getInst] in $::new_cells || [$driver getInst] in $::spare_registers)}]
 }
 
 proc find_links {} {
@@ -616,7 +436,7 @@ proc find_links {} {
 
 proc settle {rounds} {
   foreach round [lrepeat $rounds {}] {
-    set next {}
+    set next $::places
     foreach inst $::new_cells {
       set here [dict get $::places $inst]
       if {[dict exists $::leaves $inst] || [dict exists $::pinned $inst]} {
@@ -657,23 +477,57 @@ foreach entry $new_registers {
 }
 settle 60
 
+# DRIVER BUFFERS
+# A net that an override takes loads from is routed again in full. The long ones, from host
+# registers to the parsers, builders and read mux, came back longer around the existing wires
+# (up to 467 fF on a flop's Q at the slow corner, against 300). Each such net driven by a flop or
+# a weak buffer gets a buffer beside its driver, which takes over all its loads. The span counts
+# the places of the new loads that will join the net, such as a header flag's buffer.
+proc pending_points {net} {
+  set family [family $net]
+  set points {}
+  foreach entry $::pending {
+    lassign $entry iterm signal
+    if {$signal eq "tie_high" || [is_new_signal $signal] || [lindex $signal 0] ni $family} continue
+    lappend points [dict get $::places [$iterm getInst]]
+  }
+  return $points
+}
+
+eco_group buffers
+set driver_buffers 0
+dict for {net unused} $overridden {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set source [$driver getInst]
+  if {!([is_register $source] || [regexp {^sg13g2_buf_[12]$} [master_name $source]])} continue
+  set points [concat [lmap iterm [$net getITerms] { inst_center [$iterm getInst] }] [pending_points $net]]
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span < $long_net * $dbu} continue
+  set loads [net_loads $net]
+  set output [lindex [gate $eco_buffer [list A [list $net 0]]] 0]
+  set buffer [[$output getFirstOutput] getInst]
+  set input [lindex $pending end 0]
+  set pending [lrange $pending 0 end-1]
+  connect $input $net
+  foreach iterm $loads {
+    connect $iterm $output
+  }
+  dict set pinned $buffer 1
+  dict set places $buffer [inst_center $source]
+  dict set buffered_nets $net $output
+  incr driver_buffers
+}
+puts "eco: $driver_buffers driver buffers on long nets"
+
 # BUFFERS
 # A new flop whose loads lie far from its clock leaf drives them through one trunk buffer at
 # their centre. A new signal with more loads than the fanout limit allows (one kept for the scan
 # chain where a flop drives it) gets a tree: its loads are split by place into groups, each with
 # a buffer at its centre.
 eco_group buffers
-proc split_by_place {items size} {
-  set count [llength $items]
-  if {$count <= $size} { return [list $items] }
-  set parts [expr {($count + $size - 1) / $size}]
-  set xs [lmap item $items { lindex $item 0 0 }]
-  set ys [lmap item $items { lindex $item 0 1 }]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [list 0 [expr {$wide ? 0 : 1}]] $items]
-  set cut [expr {$count * ($parts / 2) / $parts}]
-  return [concat [split_by_place [lrange $sorted 0 [expr {$cut - 1}]] $size] [split_by_place [lrange $sorted $cut end] $size]]
-}
 
 set buffered 1
 while {$buffered} {
@@ -782,22 +636,87 @@ foreach entry $pending {
 # LEGALIZATION
 # Only the new cells are legalized: every existing cell is locked around the detailed placement
 # and placed again after it. Later diodes are placed with the new cells locked as well.
-foreach inst $new_cells {
-  lassign [dict get $places $inst] x y
-  set master [$inst getMaster]
-  set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
-  set y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
+if {$eco_mode eq "all"} {
+  foreach inst $new_cells {
+    lassign [dict get $places $inst] x y
+    set master [$inst getMaster]
+    set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  # One free site each side of the new gates keeps their pins reachable: the router had found no
+  # access to a pin of a gate placed between two existing cells.
+  set_placement_padding -instances [get_cells eco_*] -left 1 -right 1
+  with_locked base detailed_placement
+  set_placement_padding -instances [get_cells eco_*] -left 0 -right 0
+  set shifts [lmap inst $new_cells { expr {[distance [inst_center $inst] [dict get $places $inst]] / double($dbu)} }]
+  puts [format "eco: new cells legalized at most %.1f um, on average %.1f um, from their places" \
+    [tcl::mathfunc::max {*}$shifts] [expr {[tcl::mathop::+ {*}$shifts] / [llength $shifts]}]]
 }
-# One free site each side of the new gates keeps their pins reachable: the router had found no
-# access to a pin of a gate placed between two existing cells.
-set_placement_padding -instances [get_cells eco_*] -left 1 -right 1
-with_locked base detailed_placement
-set_placement_padding -instances [get_cells eco_*] -left 0 -right 0
-set shifts [lmap inst $new_cells { expr {[distance [inst_center $inst] [dict get $places $inst]] / double($dbu)} }]
-puts [format "eco: new cells legalized at most %.1f um, on average %.1f um, from their places" \
-  [tcl::mathfunc::max {*}$shifts] [expr {[tcl::mathop::+ {*}$shifts] / [llength $shifts]}]]
+
+# SPARES
+# In the metal-only revision each new gate becomes a free spare of its cell. Pairs of gate and
+# spare are taken in order of distance from the gate's place, so that every gate gets the
+# nearest spare that no nearer gate took. The spare's pins take the gate's nets, its inputs
+# leave their ties, and the gate goes.
+proc is_free_spare {inst} {
+  if {![string match spare_* [$inst getName]] || [string match spare_tie_* [$inst getName]]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return 0 }
+    if {[$iterm isInputSignal] && ![is_tie_net [$iterm getNet]]} { return 0 }
+  }
+  return 1
+}
+
+set spare_gaps {}
+if {$eco_mode eq "metal"} {
+  set free {}
+  foreach inst [$block getInsts] {
+    if {[is_free_spare $inst]} { dict lappend free [master_name $inst] $inst }
+  }
+  set pairs {}
+  foreach inst $new_cells {
+    set master [master_name $inst]
+    if {![dict exists $free $master]} { fail "eco: no spare $master for [plain [$inst getName]]" }
+    foreach spare [dict get $free $master] {
+      lappend pairs [list [distance [dict get $places $inst] [inst_center $spare]] $inst $spare]
+    }
+  }
+  set bound {}
+  set taken {}
+  foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair gap inst spare
+    if {[dict exists $bound $inst] || [dict exists $taken $spare]} continue
+    dict set bound $inst [list $spare $gap]
+    dict set taken $spare 1
+  }
+  set used {}
+  set gaps {}
+  foreach inst $new_cells {
+    if {![dict exists $bound $inst]} {
+      fail "eco: every spare [master_name $inst] is taken before [plain [$inst getName]]"
+    }
+    lassign [dict get $bound $inst] spare gap
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      set pin [[$iterm getMTerm] getName]
+      $iterm disconnect
+      connect [$spare findITerm $pin] $net
+    }
+    lappend used $spare
+    lappend gaps [expr {$gap / double($dbu)}]
+    dict set spare_gaps $spare [expr {$gap / double($dbu)}]
+    odb::dbInst_destroy $inst
+  }
+  dict for {name cells} $groups {
+    dict set groups $name [lmap cell $cells { lindex [dict get $bound $cell] 0 }]
+  }
+  set new_cells $used
+  puts [format "eco: %d spares taken, at most %.1f um, on average %.1f um, from their gates' places" \
+    [llength $used] [tcl::mathfunc::max {*}$gaps] [expr {[tcl::mathop::+ {*}$gaps] / [llength $gaps]}]]
+}
 set places {}
 
 set report [open [report_file eco.rpt] w]
@@ -931,12 +850,15 @@ proc count_changes {} {
 }
 
 lassign [count_changes] added moved removed
+set verb [expr {$eco_mode eq "metal" ? "spares used" : "instances added"}]
 dict for {name cells} $groups {
-  puts "eco: $name: [llength $cells] instances added"
-  puts $report "group $name: [llength $cells] instances added"
+  puts "eco: $name: [llength $cells] $verb"
+  puts $report "group $name: [llength $cells] $verb"
   foreach inst $cells {
     lassign [inst_center $inst] x y
-    puts $report [format "  %s %s at %.2f %.2f" [plain [$inst getName]] [master_name $inst] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set line [format "  %s %s at %.2f %.2f" [plain [$inst getName]] [master_name $inst] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    if {[dict exists $spare_gaps $inst]} { append line [format ", %.1f um from its gate's place" [dict get $spare_gaps $inst]] }
+    puts $report $line
   }
 }
 puts "eco: [llength $added] instances added, [llength $moved] moved and [llength $removed] removed before routing"
@@ -945,6 +867,9 @@ if {[llength $moved] || [llength $removed]} {
 }
 if {[llength $added] > $max_changed} {
   fail "eco: [llength $added] instances added, more than $max_changed"
+}
+if {$eco_mode eq "metal" && [llength $added]} {
+  fail "eco: the metal-only revision adds [llength $added] instances: [lrange $added 0 9]"
 }
 check_placement -verbose
 write_db [stage_file eco_place.odb]
@@ -1096,24 +1021,81 @@ proc route {report} {
   }
 }
 
-# Diodes go on the global routes already, so that one detailed routing serves in most cases.
-with_locked all [list repair_antennas $antenna_diode -iterations 1 -ratio_margin 10]
-filler_placement $fill_cells
-global_connect
+# Diodes, or in the metal-only revision layer jumpers, go on the global routes already, so that
+# one detailed routing serves in most cases.
+if {$eco_mode eq "all"} {
+  with_locked all [list repair_antennas $antenna_diode -iterations 1 -ratio_margin 10]
+  filler_placement $fill_cells
+  global_connect
+} else {
+  repair_antennas $antenna_diode -jumper_only -iterations 1 -ratio_margin 10
+}
 check_placement -verbose
 route eco.drc.rpt
 
 # ANTENNAS
-# As at the base's antenna stage: diodes and routing alternate until the checker finds nothing.
+# As at the base's antenna stage: repair and routing alternate until the checker finds nothing.
+# A metal-only round gives a net with a violation a free spare diode within the diode reach of
+# its first failing pin, or else routes it again, globally with jumpers and then in detail.
+set diode_reach 50                 ;# um from a failing pin to a spare diode
+proc antenna_nets {file} {
+  set nets {}
+  set channel [open $file]
+  set net ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> name]} {
+      set net [$::block findNet $name]
+      if {$net eq "NULL"} { fail "eco: antenna report names no net $name" }
+      lappend nets $net ""
+    } elseif {$net ne "" && [lindex $nets end] eq "" && [regexp {^\s+Pin:\s+(\S+)/(\S+)} $line -> inst_name pin]} {
+      set inst [$::block findInst $inst_name]
+      if {$inst eq "NULL"} { fail "eco: antenna report names no instance $inst_name" }
+      lset nets end [inst_center $inst]
+    }
+  }
+  close $channel
+  return $nets
+}
+
+proc spare_diode {point} {
+  set best ""
+  foreach inst [$::block getInsts] {
+    if {[master_name $inst] ne $::antenna_diode || ![is_free_spare $inst]} continue
+    set gap [distance [inst_center $inst] $point]
+    if {$gap <= $::diode_reach * $::dbu && ($best eq "" || $gap < $best_gap)} {
+      set best $inst
+      set best_gap $gap
+    }
+  }
+  return $best
+}
+
 set antenna_rounds 3
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
   set violations [check_antennas -report_file [report_file antenna.rpt]]
   puts "antenna round $round: $violations nets with violations"
   if {[string is integer -strict $violations] && $violations == 0} break
-  remove_fillers
-  with_locked all [list repair_antennas $antenna_diode -iterations 1 -ratio_margin 10]
-  filler_placement $fill_cells
-  global_connect
+  if {$eco_mode eq "all"} {
+    remove_fillers
+    with_locked all [list repair_antennas $antenna_diode -iterations 1 -ratio_margin 10]
+    filler_placement $fill_cells
+    global_connect
+  } else {
+    set nets [antenna_nets [report_file antenna.rpt]]
+    if {[llength $nets] != 2 * $violations} { fail "eco: [expr {[llength $nets] / 2}] nets in the antenna report, $violations counted" }
+    global_route -start_incremental
+    foreach {net point} $nets {
+      if {$point eq ""} { fail "eco: no failing pin of [$net getName] in the antenna report" }
+      set diode [spare_diode $point]
+      if {$diode ne ""} {
+        connect [$diode findITerm $antenna_diode_pin] $net
+        puts "eco: antenna: spare [$diode getName] on [plain [$net getName]]"
+      }
+      if {[set wire [$net getWire]] ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental -allow_congestion
+    repair_antennas $antenna_diode -jumper_only -iterations 1 -ratio_margin 10
+  }
   route antenna.drc.rpt
 }
 puts "nets with antenna violations at the end: [check_antennas -report_file [report_file antenna.rpt]]"
@@ -1137,4 +1119,7 @@ if {[llength $moved] || [llength $removed]} {
 }
 if {[llength $added] + [llength $moved] > $max_changed} {
   fail "eco: [expr {[llength $added] + [llength $moved]}] instances added or moved, more than $max_changed"
+}
+if {$eco_mode eq "metal" && [llength $added]} {
+  fail "eco: the metal-only revision adds [llength $added] instances: [lrange $added 0 9]"
 }

@@ -20,9 +20,20 @@ read_db [stage_file final.odb]
 
 switch $view {
   spef {
-    # One SPEF for each corner, as sign-off extracts them
-    extract_corners $views/$design
-    file rename -force $views/$design.spef $views/${design}_typ.spef
+    # One SPEF for each corner. After a sign-off run the views take its own files, so that the
+    # Liberty views are written from the parasitics that sign-off timed. Without one, the flow
+    # extracts as sign-off does.
+    if {[info exists ::env(HANDOFF_PARASITICS)] && $::env(HANDOFF_PARASITICS) ne ""} {
+      dict for {name names} $view_corners {
+        set spef $::env(HANDOFF_PARASITICS)/[lindex $names 0].spef
+        if {![file exists $spef]} { fail "no sign-off parasitics $spef" }
+        file copy -force $spef $views/${design}_$name.spef
+        puts "handoff: ${design}_$name.spef from $spef"
+      }
+    } else {
+      extract_corners $views/$design
+      file rename -force $views/$design.spef $views/${design}_typ.spef
+    }
   }
   sdc {
     # Port budgets resolved against the built tree, with no reference to the flow's own procs
@@ -74,7 +85,34 @@ switch $view {
     rename set_driving_cell {}
     rename handoff_set_driving_cell set_driving_cell
     set_input_transition 0.0 [get_ports {clk_core clk_fabric}]
+
+    # The resets and 1PPS are bounded from their pins without clock latency. A setup value
+    # counts from the clock pin less the insertion delay, which such a bound leaves out, so
+    # these pins get no arc and the chip times its own part to them.
+    set_false_path -from [get_ports {rst_core_n rst_fabric_n pps_in}]
     read_spef $views/${design}_$view.spef
     write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
+
+    # The timing model writes the supply ports as signal inputs. They become supply pins at
+    # the library's nominal voltage, as the LEF and the netlist have them.
+    set channel [open $views/${design}_$view.lib]
+    set text [read $channel]
+    close $channel
+    if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} { fail "no nominal voltage in ${design}_$view.lib" }
+    set maps {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set type [$bterm getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set name [$bterm getName]
+      set pin "    pin(\"$name\") \{\n      direction : input;\n      capacitance : 0.0000;\n    \}\n"
+      set supply "    pg_pin(\"$name\") \{\n      voltage_name : $name;\n      pg_type : primary_[string tolower $type];\n    \}\n"
+      if {[set found [string first $pin $text]] < 0} { fail "no signal pin $name in ${design}_$view.lib" }
+      set text [string replace $text $found [expr {$found + [string length $pin] - 1}] $supply]
+      lappend maps "  voltage_map ($name, [expr {$type eq "POWER" ? $voltage : 0.0}]);"
+    }
+    regsub {(\n  nom_voltage[^\n]*\n)} $text "\\1[join $maps \n]\n" text
+    set channel [open $views/${design}_$view.lib w]
+    puts -nonewline $channel $text
+    close $channel
   }
 }

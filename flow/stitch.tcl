@@ -1,7 +1,7 @@
 source flow/$::env(DESIGN)/setup.tcl
 source flow/lib/flow.tcl
 load_kit
-read_stage place_global.odb
+read_stage spares.odb
 set block [ord::get_db_block]
 
 # The clock port behind a clock pin, through clock gates and buffers.

@@ -41,6 +41,7 @@ case_layout_pin_edge = pins
 case_layout_pin_order = pins
 case_layout_macro_flip = macros
 case_layout_halo_cell = keepout
+case_layout_spare_gated = spare_flops
 case_layout_tm2_wire = upper_layers topmetal2
 case_layout_metal1_wire = metal1
 case_layout_utilization = utilization mouth

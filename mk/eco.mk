@@ -52,10 +52,12 @@ eco-synth: eco-src $(ECO_BASE)/flow/reports/synth_stat.rpt
 # it was built from, whose record layout names some of its registers.
 ECO_BASE_FLOW ?= $(OUT)
 ECO_BASE_RTL ?= rtl
+# metal: the change rewires the base's spare cells and adds none; all: it places new cells
+ECO_MODE ?= metal
 ECO_OUT ?= build/flow/$(DESIGN)_eco
 ECO_NETLIST = $(ECO_DIR)/flow/synth.v
 ECO_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_eco
-ECO_STAGE = flow/eco.tcl flow/$(DESIGN)/eco.tcl $(ECO_BASE_RTL)/$(DESIGN)_pkg.sv
+ECO_STAGE = flow/eco.tcl flow/lib/netlist.tcl flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/records.tcl $(ECO_BASE_RTL)/$(DESIGN)_pkg.sv
 
 .PHONY: eco eco-signoff check-eco-grid test-eco-grid
 
@@ -68,14 +70,14 @@ $(ECO_NETLIST): $(RTL) $(ECO_PATCHES) design.json flow/synth.tcl flow/lib/synth_
 $(ECO_OUT)/eco.stamp: $(ECO_BASE_FLOW)/final.odb $(ECO_NETLIST) FORCE
 	@mkdir -p $(ECO_OUT)/reports $(ECO_OUT)/logs
 	@{ sha256sum $(ECO_BASE_FLOW)/final.odb $(ECO_BASE_FLOW)/reports/scan_chains.rpt $(ECO_NETLIST) $(ECO_STAGE) \
-	  $(FLOW_SDC) $(CLOCK_LIB); echo '$(TOOLS)'; } | sha256sum | cut -d' ' -f1 > $@.new
+	  $(FLOW_SDC) $(CLOCK_LIB); echo '$(TOOLS) $(ECO_MODE)'; } | sha256sum | cut -d' ' -f1 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_OUT)/antenna.odb: $(ECO_OUT)/eco.stamp
 	@echo "eco: flow/eco.tcl"
-	@env FLOW_OUT=$(ECO_OUT) ECO_BASE=$(ECO_BASE_FLOW) ECO_BASE_RTL=$(ECO_BASE_RTL) ECO_NETLIST=$(ECO_NETLIST) $(OPENROAD) flow/eco.tcl > $(ECO_OUT)/logs/eco.log 2>&1 \
+	@env FLOW_OUT=$(ECO_OUT) ECO_MODE=$(ECO_MODE) ECO_BASE=$(ECO_BASE_FLOW) ECO_BASE_RTL=$(ECO_BASE_RTL) ECO_NETLIST=$(ECO_NETLIST) $(OPENROAD) flow/eco.tcl > $(ECO_OUT)/logs/eco.log 2>&1 \
 	  || { grep -E "FLOW FAIL|ERROR|Error" $(ECO_OUT)/logs/eco.log | tail -n 20; exit 1; }
-	@grep -E "^eco: .*(added|moved|slack)" $(ECO_OUT)/logs/eco.log
+	@grep -E "^eco: .*(mode|added|moved|taken|slack)" $(ECO_OUT)/logs/eco.log
 
 $(ECO_OUT)/final.odb: $(ECO_OUT)/antenna.odb flow/final.tcl flow/gds.py
 	@echo "eco_final: flow/final.tcl"

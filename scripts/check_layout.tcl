@@ -289,6 +289,46 @@ if {$part eq "clocks"} {
   finish
 }
 
+# SPARE FLOPS
+# A spare flop holds its D on a tie. Each must hang on the free-running tree of its clock, since
+# metal alone cannot make a flop below a clock gate load in every cycle: its clock pin must reach
+# a clock port through clock buffers and inverters alone.
+proc tie_driven {net} {
+  if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} { return 0 }
+  return [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]
+}
+
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] ""] }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return [list "" "undriven clock net [$net getName]"] }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} { return [list "" "[$inst getName] ($master)"] }
+    set net [[lindex [lmap pin [$inst getITerms] { if {![$pin isInputSignal]} continue; set pin }] 0] getNet]
+  }
+  return [list "" "open clock net"]
+}
+
+set spare_flops {}
+set gated {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || ![tie_driven [[$inst findITerm D] getNet]]} continue
+  lassign [clock_source [$inst findITerm CLK]] clock blocker
+  if {$clock eq ""} {
+    lappend gated "[$inst getName] behind $blocker"
+  } else {
+    dict incr spare_flops $clock
+  }
+}
+set counts [join [lmap {clock count} $spare_flops { format "%s %d" $clock $count }] {, }]
+if {$counts eq ""} { set counts "none" }
+result spare_flops [expr {![llength $gated]}] "on free-running trees: $counts; [llength $gated] below a gate or driver[examples $gated]"
+
 # UTILIZATION
 # Cell area over the core less the macros and their halos. The placer holds every bin to the
 # placement density, so the cells can never take more than that share of the free area.

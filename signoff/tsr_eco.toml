@@ -104,19 +104,28 @@ reason = "every access is a 32-bit word, so the byte address bits are not decode
 extra_rules = false
 
 # FROZEN BASE
-# The revision is an ECO on the base's routed database. No existing cell moves or goes, and
-# TopMetal1, which carries only the grid, keeps every shape. Outline, ports, pins and their order
-# stay, and so do the clock trees, which gain only the two new flops as sinks. The grid's
-# Metal5 straps share their layer with signals, so make check-eco-grid holds them instead.
+# The revision rewires spare cells of the base's routed database and routes the changed nets in
+# metal and vias alone, so the base layers, fill included, stay as they are. TopMetal1, which
+# carries only the grid, keeps every shape. Outline, ports, pins and their order stay, and so do
+# the clock trees, whose sinks include the spare occupancy flops already. The grid's Metal5
+# straps share their layer with signals, so make check-eco-grid holds them instead.
 [frozen]
 start = "$base/final.odb"
-keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia1"]
-except = ["*buf_over_half*"]
-reason = "the occupancy flag of each builder is a new flop on an existing clock leaf"
+reason = "a metal-only change on the spare cells of the base"
 
 # At most 300 instances added or moved, as the change was granted
 [[goal]]
 figure = "eco_instances"
 value = "cells_added + cells_moved"
 max = 300
+
+# A change of metal and vias alone
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0

@@ -132,6 +132,7 @@ The project's own checks, each seen to fail on its bad input:
 | four-state | `make xsim`, `test-xsim` | Icarus on the routed netlist from unknown state: no control output unknown after reset, and the ID register reads the revision's value (seen to fail on the ECO netlist against the base's value in the recorded make) |
 | pin order | `make check-pin-order`, `test-pin-order` | the pins of both revisions' final databases against doc/pin_order.rst, with a case that swaps two pins |
 | ECO grid | `make check-eco-grid`, `test-eco-grid` | the revision's supply shapes against the base's, with a case that moves one Metal5 strap |
+| hand-off views | `make check-handoff`, `test-check-handoff` | one revision's Liberty views against its flat timing on sign-off's parasitics at every corner, and its LEF against the final database, with cases that move one setup value and one pin |
 | mutant proof | `make prove-predictor-mutant`, `prove-predictor-mutant-bad` | k-induction (smtbmc z3) that the surviving mutant of the time predictor changes no output; not in CI |
 
 The bench's scoreboard accepts exactly the reply orders that doc/interface.rst allows, drops
@@ -158,6 +159,7 @@ sign-off and is required.
                      # revision's whole sign-off run, the own checks, the pin order of both
     make handoff     # for each revision: GDS, LEF, Liberty (slow, typical, fast), netlist,
                      # SPEF for each corner, SDC for each mode, pin list
+    make check-handoff  # one revision's views against its layout and sign-off's parasitics
     make image       # the layout picture in runs/
     make eco-synth   # the ECO revision's RTL: patched copy and its synthesis against the base
     make eco         # the ECO revision's layout: the change list on the base's routed database
