@@ -929,12 +929,18 @@ proc clear_congestion {} {
 # each routing, the wires of every net that crosses a cell placed since the last one are taken
 # out, so that they are routed again around it.
 set routed {}
-proc new_cell_tiles {margin} {
-  set tiles {}
-  set reach [expr {round($margin * $::dbu)}]
-  foreach inst [$::block getInsts] {
+proc new_cells_since_routing {} {
+  return [lmap inst [$::block getInsts] {
     set name [$inst getName]
     if {[dict exists $::before $name] || [dict exists $::routed $name] || [string match sg13g2_fill_* [master_name $inst]]} continue
+    set inst
+  }]
+}
+
+proc cell_tiles {insts margin} {
+  set tiles {}
+  set reach [expr {round($margin * $::dbu)}]
+  foreach inst $insts {
     set box [$inst getBBox]
     set entry [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
     foreach x [list [lindex $entry 0] [lindex $entry 2]] {
@@ -967,8 +973,8 @@ proc over_new_cell {tiles x0 y0 x1 y1} {
   return 0
 }
 
-proc clear_over_new_cells {} {
-  set tiles [new_cell_tiles 0.3]
+proc clear_over_cells {insts} {
+  set tiles [cell_tiles $insts 0.3]
   set decoder [odb::dbWireDecoder]
   set cleared 0
   foreach net [$::block getNets] {
@@ -999,14 +1005,32 @@ proc clear_over_new_cells {} {
       incr cleared
     }
   }
-  puts "eco: wires of $cleared nets over new cells taken out"
+  return $cleared
 }
 
+# A pin of a rerouted net can still find no access among the existing wires (DRT-1231, seen on
+# a scan input beside a header spare). The wires of the pin's own net and of every net that
+# crosses its cell are then taken out, and the routing runs again.
 proc route {report} {
-  clear_over_new_cells
+  puts "eco: wires of [clear_over_cells [new_cells_since_routing]] nets over new cells taken out"
   clear_congestion
-  if {[catch {detailed_route -droute_end_iter $::route_iterations -output_drc [report_file $report] -verbose 1} message]} {
-    fail "eco: detailed routing stopped: $message"
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -droute_end_iter $::route_iterations -output_drc [report_file $report] -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {$attempt > 3 || ![llength $pins]} { fail "eco: detailed routing stopped: $message" }
+    set cells {}
+    foreach {line name} $pins {
+      set slash [string last / $name]
+      set inst [$::block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} { fail "eco: no instance for pin $name" }
+      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+      if {$net ne "NULL" && [set wire [$net getWire]] ne "NULL"} { odb::dbWire_destroy $wire }
+      lappend cells $inst
+    }
+    puts "eco: no access to [expr {[llength $pins] / 2}] pins, wires of [clear_over_cells $cells] nets over their cells taken out"
   }
   set violations 0
   if {[file exists [report_file $report]]} {
