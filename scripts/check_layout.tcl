@@ -290,12 +290,12 @@ if {$part eq "clocks"} {
 }
 
 # SPARE FLOPS
-# A spare flop holds its D on a tie. Each must hang on the free-running tree of its clock, since
-# metal alone cannot make a flop below a clock gate load in every cycle: its clock pin must reach
-# a clock port through clock buffers and inverters alone.
+# A spare flop holds its D on one of the spare stage's ties. Each must hang on the free-running
+# tree of its clock, since metal alone cannot make a flop below a clock gate load in every
+# cycle: its clock pin must reach a clock port through clock buffers and inverters alone.
 proc tie_driven {net} {
   if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} { return 0 }
-  return [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]
+  return [string match spare_tie_* [[$driver getInst] getName]]
 }
 
 proc clock_source {iterm} {

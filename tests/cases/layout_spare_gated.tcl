@@ -12,7 +12,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$spare eq "" && [string match sg13g2_sdf* $master]} {
     set net [[$inst findITerm D] getNet]
-    if {$net ne "NULL" && [$net getFirstOutput] ne "NULL" && [string match sg13g2_tie* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+    if {$net ne "NULL" && [$net getFirstOutput] ne "NULL" && [string match spare_tie_* [[[$net getFirstOutput] getInst] getName]]} {
       set spare $inst
     }
   }
