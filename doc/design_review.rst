@@ -357,3 +357,77 @@ unless another run is named. "Open" means that no run checks the case yet.
        *Known limitations*.
      - ``kod_fields`` (every byte of the KoD against the model, both ports, with and
        without a VLAN tag)
+
+Review of the spare cells
+-------------------------
+
+The plan for the spare cells and the metal-only revision (*Spare cells for the kiss-of-death*
+in the plan) was reviewed by a reader who had only the requirements, the plan and the change
+list, and who worked each site through release 1.1's recorded build. The covering runs are the
+trial recorded in *Spare cells and the metal-only revision* (runs/spares_trial.rst), which
+reached the revision's detailed routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 28 22
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - SP-1
+     - serious
+     - Release 1.1's revision added one antenna diode, on the port 0 slot 0 flag net (945 um
+       of pin span), and the plan kept no spare for it. If the router's jumpers do not clear
+       such a net, the metal-only revision has no repair left.
+     - One spare ``antennanp`` at each header flag buffer. An antenna round of the metal-only
+       revision connects a free spare diode within 50 um of the failing pin, and routes the
+       net again with jumpers otherwise.
+     - Open. The trial's metal-only revision stopped in detailed routing before its antenna rounds.
+   * - SP-2
+     - serious
+     - The driver-buffer rule measured a flag net's span before the header's flag buffer
+       joined it (66 to 102 um, under the 400 um rule), so the four driver spares could
+       never be used. With that load the nets span 626 to 945 um.
+     - The rule counts the places of the new loads that will join the net, so it fires on
+       the flag nets in both revisions, and the four driver spares stand for those buffers.
+     - The trial's metal-only revision (``eco: 4 driver buffers on long nets``, each taken from a driver spare)
+   * - SP-3
+     - serious
+     - The identity buffer spare could not be used: the change list fails when every net of
+       a signal is full and never splits a net. The plan's load argument was also off by one.
+     - Spare removed. The fullest address nets carry 6 of 8 loads, and the stage fails
+       plainly if one is full.
+     - The trial's metal-only revision (the identity's seven gates took their spares, no tap failed)
+   * - SP-4
+     - remark
+     - The occupancy flop stands by ``buf_free[0]``, about 240 um from its loads, so its trunk
+       buffer is always needed, and the ``buf_8`` spare at the flags site lay about 205 um from
+       the trunk's place. Port 1's trunk was nearer port 0's spare than its own.
+     - The trunk spare goes to the centre of its port's two decision sites, and spares are
+       taken in order of distance over all gates, not gate by gate.
+     - The trial's metal-only revision (one trunk spare taken; spares taken at most 157 um, on average 28.7 um, from their gates' places)
+   * - SP-5
+     - remark
+     - The split of gates and buffers in the totals was wrong (227 gates and 35 buffers).
+     - Totals recounted from the table.
+     - the stage's report of spares by site and cell
+   * - SP-6
+     - remark
+     - The ties take about 790 um\ :sup:`2`, not 500, because the header registers are too far
+       apart to share them.
+     - Figure corrected from the stage run on release 1.1's global placement (109 ties).
+     - the same report
+   * - SP-7
+     - remark
+     - The second decision gate was justified by a delayed copy of a flag that feeds only a
+       scan input, which the change list does not count as a dispatch load.
+     - Reason restated: a hold or load buffer in front of a dispatch load in another base.
+     - The trial's metal-only revision (one decision gate per slot taken, the margin gate unused in that base)
+   * - SP-8
+     - remark
+     - The plan named no run that shows the occupancy flops proved, and the revision's
+       [frozen] still excepted ``*buf_over_half*``, which would hide a moved or renamed flop.
+     - The exception is gone, and the run record gives both checks' unproved points.
+     - Open. The revision's ``equiv``, ``rtl`` and ``frozen`` did not run in the trial.

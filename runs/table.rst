@@ -368,3 +368,38 @@ overflowing edges, area the standard cell area in the database.
      - 0
      - 0
      - 1,848,269
+   * - spare trial on fe152cb, clock tree and shift-mode hold (:doc:`spares_trial`)
+     - +0.035
+     - 0.000
+     - not recorded
+     - not run
+     - not run
+     - 1,825,936
+   * - spare trial on fe152cb, global route (:doc:`spares_trial`)
+     - -0.004
+     - -0.004
+     - not recorded
+     - 0
+     - not run
+     - 1,851,526
+   * - spare trial on fe152cb, closure on extracted wires, before each round (:doc:`spares_trial`)
+     - +0.109, +0.024
+     - 0.000
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+   * - spare trial on fe152cb, sign-off of the base (:doc:`spares_trial`)
+     - +0.019
+     - 0.000
+     - +0.010
+     - 0
+     - 0
+     - 1,852,687
+   * - spare trial on fe152cb, metal-only revision, detailed route stopped (:doc:`spares_trial`)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 71,466 after the first iteration
+     - 1,852,687 (no cell added)

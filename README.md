@@ -82,6 +82,30 @@ changes came after it, each with the failing case that is its reason:
 
 The ECO revision's RTL change is a patch, eco/kod.patch, that make applies to a copy.
 
+## Spare cells and release 1.2
+
+The committed scripts now give the base 267 spare cells for the kiss-of-death (2 occupancy
+flops under the revision's register names, 227 gates, 34 buffers, 4 antenna diodes and 109
+ties; *Spare cells for the kiss-of-death* in doc/plan.rst), placed by flow/spares.tcl after
+global placement. `make eco` makes the revision by rewiring them in metal and vias alone
+(`ECO_MODE=metal`, the default), so that both revisions share the base layers;
+`ECO_MODE=all` keeps the all-layer change list of release 1.1 on the same base. The figures in
+the table above are release 1.1's, whose base had no spares. No recorded run of the base with
+spares has been made yet, so release 1.2 is not signed off. A trial on the stage scripts of
+commit `fe152cb` is recorded in runs/spares_trial.rst:
+
+- The base with spares gives SIGNOFF PASS tsr, with thinner margins than release 1.1 (setup
+  +0.019 ns at the slow corner, hold +0.010 ns at the fast corner), and every project check
+  passes on it.
+- The metal-only revision bound every gate of the change list to a spare, added no cell, and
+  did not finish detailed routing: 71,466 violations after the first iteration and pins without
+  access (DRT-1231) at the header sites, where each spare stands against its sample register
+  with no free site beside it. The spares need room in the base before the next trial.
+- The hand-off check (`make check-handoff`) was run on release 1.1's recorded build. The
+  views that `make handoff` wrote there failed it (supply pins written as signal inputs, and
+  setup arcs on the reset and 1PPS inputs that were 1.0 to 2.7 ns too generous). The views
+  written again by the fixed script pass at every corner for both revisions (doc/integration.rst).
+
 ## Closed and open
 
 Closed in this pass (runs/route_fifth.rst), against the recorded run of `66842f2` that ended
