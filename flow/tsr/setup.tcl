@@ -134,6 +134,15 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set mouth_density 0.70             ;# ceiling beside the LIM and BUF channel mouths
 set mouth_depth 150.0              ;# extent of those regions into the centre
 
+# CLOSURE
+# Weak stages on the worst setup paths, at the slow corner on the extracted wires
+set weak_stage_paths 200           ;# worst paths read, one per endpoint
+set weak_stage_slack 0.6           ;# ns; paths with more slack are left as they are
+set weak_stage_slew 0.35           ;# ns of output slew above which a stage is weak
+set weak_stage_delay 0.5           ;# ns of cell delay above which a stage is weak
+set weak_stage_rounds 3
+set weak_stage_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
 # EXTRACTION
 # As sign-off extracts: the kit's OpenRCX rules, its cut resistances (ohm per cut), and each
 # corner's capacitance scaled from nominal, slow with max RC and fast with min RC.
