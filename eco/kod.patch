@@ -5,18 +5,18 @@
    logic [NUM_PORTS-1:0][BUF_SLOTS-1:0] buf_free;
    logic [NUM_PORTS-1:0][3:0]  buf_used;
 +  logic [NUM_PORTS-1:0]       buf_over_half;
-   logic [NUM_PORTS-1:0]       bc_valid;
-   logic [NUM_PORTS-1:0]       bc_pslot;
-   logic [NUM_PORTS-1:0][2:0]  bc_bslot;
-@@ -361,6 +362,7 @@
-       .flush            (flush[p]),
+   logic [NUM_PORTS-1:0]       leave;
+   logic [NUM_PORTS-1:0][1:0]  leave_cls;
+   logic [NUM_PORTS-1:0]       leave_vlan;
+@@ -367,6 +368,7 @@
+       .leave_vlan       (leave_vlan[p]),
        .buf_free         (buf_free[p]),
        .buf_used         (buf_used[p]),
 +      .buf_over_half    (buf_over_half[p]),
        .tx_tdata         (tx_tdata[p]),
        .tx_tkeep         (tx_tkeep[p]),
        .tx_tvalid        (tx_tvalid[p]),
-@@ -475,6 +477,7 @@
+@@ -481,6 +483,7 @@
      .ex_ready       (ex_ready),
      .eng_wait       (eng_wait),
      .buf_free       (buf_free),
@@ -34,7 +34,7 @@
    output logic [NUM_PORTS-1:0]       bc_valid,
    output logic [NUM_PORTS-1:0]       bc_pslot,
    output logic [NUM_PORTS-1:0][2:0]  bc_bslot,
-@@ -125,15 +126,17 @@
+@@ -128,15 +129,17 @@
      for (int p = 0; p < NUM_PORTS; p++) begin
        for (int s = 0; s < REQ_SLOTS; s++) begin
          logic key_here;
@@ -52,7 +52,7 @@
 -        drop_rate[p][s] = req_ready[p][s] & slot_rec[p][s].lim_done & slot_rec[p][s].lim_over;
 +        drop_rate[p][s] = req_ready[p][s] & slot_rec[p][s].lim_done & slot_rec[p][s].lim_over & ~kod;
          drop_key[p][s]  = req_ready[p][s] & passed & bad_key;
-         drop_busy[p][s] = req_ready[p][s] & passed & ~bad_key & no_room;
+         drop_busy[p][s] = req_ready[p][s] & passed & ~bad_key & no_room & (~is_auth[p][s] | key_here);
          admit[p][s]     = req_ready[p][s] & passed & ~bad_key & ~no_room & ~port_busy[p]
 --- a/rtl/tsr_host.sv
 +++ b/rtl/tsr_host.sv
@@ -107,7 +107,7 @@
      case (blk_sel)
 --- a/rtl/tsr_tx_builder.sv
 +++ b/rtl/tsr_tx_builder.sv
-@@ -43,6 +43,7 @@
+@@ -46,6 +46,7 @@
    // SLOT STATE
    output logic [BUF_SLOTS-1:0] buf_free,
    output logic [3:0]  buf_used,
@@ -115,7 +115,7 @@
  
    // MAC TRANSMIT
    output logic [31:0] tx_tdata,
-@@ -168,11 +169,13 @@
+@@ -171,11 +172,13 @@
        digest_due <= '0;
        buf_free <= '1;
        buf_used <= '0;
@@ -129,7 +129,7 @@
        for (int b = 0; b < BUF_SLOTS; b++) begin
          if (alloc_mask[b]) begin
            complete[b] <= 1'b0;
-@@ -479,9 +482,10 @@
+@@ -482,9 +485,10 @@
    assign src_port = ptp_w ? 16'd320 : 16'd123;
    assign dst_port = ptp_w ? 16'd320 : rec_w.client_port;
  

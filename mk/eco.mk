@@ -52,11 +52,15 @@ eco-synth: eco-src $(ECO_BASE)/flow/reports/synth_stat.rpt
 # it was built from, whose record layout names some of its registers.
 ECO_BASE_FLOW ?= $(OUT)
 ECO_BASE_RTL ?= rtl
-# metal: the change rewires the base's spare cells and adds none; all: it places new cells
-ECO_MODE ?= metal
-ECO_OUT ?= build/flow/$(DESIGN)_eco
+# all: the change places new cells beside the base's, signed off by signoff/$(DESIGN)_eco.toml;
+# metal: it rewires the base's spare cells and adds none, by signoff/$(DESIGN)_eco_metal.toml.
+# Each mode has folders of its own, so that both can be made on one base.
+ECO_MODE ?= all
+ECO_SUFFIX = $(if $(filter metal,$(ECO_MODE)),_metal)
+ECO_CONFIG = signoff/$(DESIGN)_eco$(ECO_SUFFIX).toml
+ECO_OUT ?= build/flow/$(DESIGN)_eco$(ECO_SUFFIX)
 ECO_NETLIST = $(ECO_DIR)/flow/synth.v
-ECO_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_eco
+ECO_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_eco$(ECO_SUFFIX)
 ECO_STAGE = flow/eco.tcl flow/lib/netlist.tcl flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/records.tcl $(ECO_BASE_RTL)/$(DESIGN)_pkg.sv
 
 .PHONY: eco eco-signoff check-eco-grid test-eco-grid
@@ -111,13 +115,13 @@ test-eco-grid:
 # the revision with the parasitics that its sign-off run extracted
 eco-signoff: $(ECO_OUT)/final.odb
 	@status=0; \
-	signoff run signoff/$(DESIGN)_eco.toml -D eco=$(ECO_DIR) -D flow=$(ECO_OUT) -D base=$(ECO_BASE_FLOW) --out $(ECO_SIGNOFF_OUT) \
+	signoff run $(ECO_CONFIG) -D eco=$(ECO_DIR) -D flow=$(ECO_OUT) -D base=$(ECO_BASE_FLOW) --out $(ECO_SIGNOFF_OUT) \
 	  $(if $(ECO_RECORD),--record) || status=1; \
 	$(MAKE) --no-print-directory check-eco-grid test-eco-grid || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_OUT)/final.v SCAN_CHAINS=$(ECO_OUT)/reports/scan_chains.rpt \
-	  SCAN_SIM_OUT=build/scansim_eco || status=1; \
-	$(MAKE) --no-print-directory xsim XSIM_NETLIST=$(ECO_OUT)/final.v XSIM_OUT=build/xsim_eco XSIM_BLOCK_ID=0x54535202 || status=1; \
-	$(MAKE) --no-print-directory check-layout LAYOUT_ODB=$(ECO_OUT)/final.odb CHECKS_OUT=build/checks_eco \
+	  SCAN_SIM_OUT=build/scansim_eco$(ECO_SUFFIX) || status=1; \
+	$(MAKE) --no-print-directory xsim XSIM_NETLIST=$(ECO_OUT)/final.v XSIM_OUT=build/xsim_eco$(ECO_SUFFIX) XSIM_BLOCK_ID=0x54535202 || status=1; \
+	$(MAKE) --no-print-directory check-layout LAYOUT_ODB=$(ECO_OUT)/final.odb CHECKS_OUT=build/checks_eco$(ECO_SUFFIX) \
 	  SPEF_SLOW=$(ECO_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SPEF_TYP=$(ECO_SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
 	  SPEF_FAST=$(ECO_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef || status=1; \
 	exit $$status

@@ -234,6 +234,9 @@ module tsr #(
 
   logic [NUM_PORTS-1:0][BUF_SLOTS-1:0] buf_free;
   logic [NUM_PORTS-1:0][3:0]  buf_used;
+  logic [NUM_PORTS-1:0]       leave;
+  logic [NUM_PORTS-1:0][1:0]  leave_cls;
+  logic [NUM_PORTS-1:0]       leave_vlan;
   logic [NUM_PORTS-1:0]       bc_valid;
   logic [NUM_PORTS-1:0]       bc_pslot;
   logic [NUM_PORTS-1:0][2:0]  bc_bslot;
@@ -359,6 +362,9 @@ module tsr #(
       .launch_bslot     (launch_bslot[p]),
       .launch_late      (launch_late[p]),
       .flush            (flush[p]),
+      .leave            (leave[p]),
+      .leave_cls        (leave_cls[p]),
+      .leave_vlan       (leave_vlan[p]),
       .buf_free         (buf_free[p]),
       .buf_used         (buf_used[p]),
       .tx_tdata         (tx_tdata[p]),
@@ -479,6 +485,9 @@ module tsr #(
     .bc_pslot       (bc_pslot),
     .bc_bslot       (bc_bslot),
     .bc_cls         (bc_cls),
+    .leave          (leave),
+    .leave_cls      (leave_cls),
+    .leave_vlan     (leave_vlan),
     .sch_ins_valid  (sch_ins_valid),
     .sch_ins_port   (sch_ins_port),
     .sch_ins_bslot  (sch_ins_bslot),

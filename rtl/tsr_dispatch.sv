@@ -35,6 +35,9 @@ module tsr_dispatch
   output logic [NUM_PORTS-1:0]       bc_pslot,
   output logic [NUM_PORTS-1:0][2:0]  bc_bslot,
   output logic [NUM_PORTS-1:0][1:0]  bc_cls,
+  input  logic [NUM_PORTS-1:0]       leave,
+  input  logic [NUM_PORTS-1:0][1:0]  leave_cls,
+  input  logic [NUM_PORTS-1:0]       leave_vlan,
 
   // SCHEDULER
   output logic        sch_ins_valid,
@@ -135,7 +138,7 @@ module tsr_dispatch
         no_room         = ~|buf_free[p] | sch_full;
         drop_rate[p][s] = req_ready[p][s] & slot_rec[p][s].lim_done & slot_rec[p][s].lim_over;
         drop_key[p][s]  = req_ready[p][s] & passed & bad_key;
-        drop_busy[p][s] = req_ready[p][s] & passed & ~bad_key & no_room;
+        drop_busy[p][s] = req_ready[p][s] & passed & ~bad_key & no_room & (~is_auth[p][s] | key_here);
         admit[p][s]     = req_ready[p][s] & passed & ~bad_key & ~no_room & ~port_busy[p]
                         & (~is_auth[p][s] | (key_here & ex_ready));
       end
@@ -383,15 +386,75 @@ module tsr_dispatch
   end
 
   // FREE TIME
-  // A flush sets F to the current cycle and cancels the update of an admission in flight,
-  // whose reply the builder flushes as well. F is forgotten once it lies 2^30 cycles behind,
-  // before the signed compare could wrap; a forgotten F counts as in the past.
+  // A flush sets F to the end of the wire time of the port's last reply sent, L + W counted
+  // from its launch cycle L, or to the current cycle once that end has passed, and cancels the
+  // update of an admission in flight, whose reply the builder flushes as well. The builder
+  // reports a reply sent in L - 1, so a reply sent in the flush cycle is in sent_now and every
+  // earlier one in sent_end. F is forgotten once it lies 2^30 cycles behind, before the signed
+  // compare could wrap; a forgotten F counts as in the past.
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_free
     logic        free_clk;
     logic        free_update;
     logic        far_behind;
     logic [31:0] lag;
     logic [47:0] free_value;
+    logic        sent;       // a reply of the port goes on the wire in this cycle
+    logic [29:1] sent_wire;  // its wire time, which is even
+    logic [47:0] sent_now;   // its end, L + W
+    logic        sent_clk;
+    logic [47:0] sent_end;   // end of the last reply sent before this cycle
+    logic        sent_live;  // that end is not yet passed
+    logic [31:0] sent_lead;
+    logic [47:0] flush_value;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sent <= 1'b0;
+      end else begin
+        sent <= leave[p];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      sent_wire <= WIRE_CYCLES[{cfg.port[p].link_speed, leave_cls[p], leave_vlan[p]}][29:1];
+    end
+
+    assign sent_now = {cycle_now, 16'd0} + {18'd0, sent_wire, 1'b0};
+
+    tsr_clock_gate u_sent_gate (
+      .clk     (clk),
+      .en      (sent),
+      .test_en (scan_shift),
+      .gclk    (sent_clk)
+    );
+
+    always_ff @(posedge sent_clk) begin
+      sent_end <= sent_now;
+    end
+
+    // An end lies at most 2^16 cycles after its launch, so the sign of the lead tells a passed
+    // end until long after it has been cleared.
+    assign sent_lead = sent_end[47:16] - cycle_now;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sent_live <= 1'b0;
+      end else if (sent) begin
+        sent_live <= 1'b1;
+      end else if (sent_lead[31]) begin
+        sent_live <= 1'b0;
+      end
+    end
+
+    always_comb begin
+      if (sent) begin
+        flush_value = sent_now;
+      end else if (sent_live) begin
+        flush_value = sent_end;
+      end else begin
+        flush_value = {cycle_now, 16'd0};
+      end
+    end
 
     assign free_update = stage[4] & (stage_port[4] == 1'(p)) & free_write[p];
     assign lag         = cycle_now - free_value[47:16];
@@ -406,7 +469,7 @@ module tsr_dispatch
 
     always_ff @(posedge free_clk) begin
       if (flush[p]) begin
-        free_value <= {cycle_now, 16'd0};
+        free_value <= flush_value;
       end else begin
         free_value <= {free_high + 18'(free_low[30]), free_low[29:0]};
       end

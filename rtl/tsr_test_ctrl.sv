@@ -7,18 +7,29 @@ module tsr_test_ctrl (
   output logic scan_shift
 );
 
+  // test_mode is synchronized before it clears the keys, so that the clear is one whole cycle
+  // wide and timed from flops whatever the phase of its rise: the synchronizer's output raises
+  // key_clear, and armed ends it one edge later. Test mode low holds all three flops cleared.
+  // None of them is a scan flop: they must hold through shifting.
+  logic entered;
   logic armed;
 
-  // Not a scan flop: it must hold through shifting
+  tsr_sync u_entry (
+    .clk   (clk),
+    .rst_n (test_mode),
+    .d     (1'b1),
+    .q     (entered)
+  );
+
   always_ff @(posedge clk or negedge test_mode) begin
     if (!test_mode) begin
       armed <= 1'b0;
     end else begin
-      armed <= 1'b1;
+      armed <= entered;
     end
   end
 
-  assign key_clear  = test_mode & ~armed;
+  assign key_clear  = entered & ~armed;
   assign scan_shift = scan_en & armed;
 
 endmodule

@@ -142,6 +142,7 @@ module tsr_time_predict (
   logic [47:0]        base_sec;
   logic [29:0]        base_ns;
   logic [31:0]        base_frac;
+  logic [31:0]        base_offset;  // NTP_SEC_OFFSET of this reading, for T2 and T3 alike
   logic signed [23:0] off_a;
   logic signed [23:0] off_b;
   logic signed [17:0] adj_a;
@@ -159,6 +160,7 @@ module tsr_time_predict (
     base_sec <= now_sec;
     base_ns <= now_ns;
     base_frac <= now_frac;
+    base_offset <= ntp_sec_offset;
     off_a <= pr_off_a;
     off_b <= pr_off_b;
     adj_a <= pr_adj_a;
@@ -280,7 +282,7 @@ module tsr_time_predict (
       row[2] = '0;
     end else begin
       row[0] = {2'b00, base_sec};
-      row[1] = {18'd0, ntp_sec_offset & {32{ntp_add}}};
+      row[1] = {18'd0, base_offset & {32{ntp_add}}};
       row[2] = '0;
     end
   end

@@ -39,6 +39,9 @@ module tsr_tx_builder
   input  logic [2:0]  launch_bslot,
   input  logic        launch_late,
   input  logic        flush,
+  output logic        leave,       // in L - 1: the reply goes on the wire in L
+  output logic [1:0]  leave_cls,
+  output logic        leave_vlan,
 
   // SLOT STATE
   output logic [BUF_SLOTS-1:0] buf_free,
@@ -653,6 +656,11 @@ module tsr_tx_builder
   assign launch_drop = end_valid & !end_cancel & !launch_ok;
   assign drop_flush = flushed[end_slot] | flush;
   assign abort = end_valid & end_started & !launch_ok;
+
+  // Dispatch keeps the end of the wire time of the port's last reply sent, which a flush needs
+  assign leave = launch_ok;
+  assign leave_cls = slot_ptp[end_slot] ? CLS_PTP : (slot_auth[end_slot] ? CLS_NTP_AUTH : CLS_NTP);
+  assign leave_vlan = slot_vlan[end_slot];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

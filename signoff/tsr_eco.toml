@@ -111,21 +111,12 @@ extra_rules = false
 # straps share their layer with signals, so make check-eco-grid holds them instead.
 [frozen]
 start = "$base/final.odb"
-keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia1"]
-reason = "a metal-only change on the spare cells of the base"
+reason = "the change places its new cells beside the base's, on the base's clock tree, pins and grid"
 
 # At most 300 instances added or moved, as the change was granted
 [[goal]]
 figure = "eco_instances"
 value = "cells_added + cells_moved"
 max = 300
-
-# A change of metal and vias alone
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0

@@ -112,6 +112,20 @@ proc extract_corners {prefix} {
 proc read_stage {name} {
   read_db [stage_file $name]
   set_dont_use $::repair_dont_use
+  pad_spares
+}
+
+# Each spare gate keeps a free site on either side through every legalization of the stage, so
+# that the metal-only revision can reach its pins and those of the cells beside it.
+proc pad_spares {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name] || [string match spare_tie_* $name]} continue
+    dpl::set_padding_inst $inst $::spare_padding $::spare_padding
+    incr count
+  }
+  if {$count} { puts "spare gates padded: $count" }
 }
 
 proc stage_file {name} {

@@ -36,7 +36,7 @@ set abc_driver sg13g2_buf_4
 set abc_load_ff 6.0
 
 # SCAN
-set scan_kept_flops {u_test_core.armed$_DFF_PN0_ u_test_fabric.armed$_DFF_PN0_}
+set scan_kept_flops {u_test_core.u_entry.first_stage$_DFF_PN0_ u_test_core.entered$_DFF_PN0_ u_test_core.armed$_DFF_PN0_ u_test_fabric.u_entry.first_stage$_DFF_PN0_ u_test_fabric.entered$_DFF_PN0_ u_test_fabric.armed$_DFF_PN0_}
 set scan_chains {clk_core 7 clk_fabric 1}   ;# chains per clock, numbered in this order
 set scan_band 40.0                 ;# height of the serpentine bands within a chain's strip
 set scan_out_buffer sg13g2_buf_2
@@ -133,6 +133,7 @@ set reset_trunk_buffer sg13g2_buf_8
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set mouth_density 0.70             ;# ceiling beside the LIM and BUF channel mouths
 set mouth_depth 150.0              ;# extent of those regions into the centre
+set spare_padding 1                 ;# free sites on each side of a spare gate
 
 # CLOSURE
 # Weak stages on the worst setup paths, at the slow corner on the extracted wires
