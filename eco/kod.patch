@@ -1,6 +1,6 @@
 --- a/rtl/tsr.sv
 +++ b/rtl/tsr.sv
-@@ -234,6 +234,7 @@
+@@ -237,6 +237,7 @@
  
    logic [NUM_PORTS-1:0][BUF_SLOTS-1:0] buf_free;
    logic [NUM_PORTS-1:0][3:0]  buf_used;
@@ -8,7 +8,7 @@
    logic [NUM_PORTS-1:0]       leave;
    logic [NUM_PORTS-1:0][1:0]  leave_cls;
    logic [NUM_PORTS-1:0]       leave_vlan;
-@@ -367,6 +368,7 @@
+@@ -370,6 +371,7 @@
        .leave_vlan       (leave_vlan[p]),
        .buf_free         (buf_free[p]),
        .buf_used         (buf_used[p]),
@@ -16,7 +16,7 @@
        .tx_tdata         (tx_tdata[p]),
        .tx_tkeep         (tx_tkeep[p]),
        .tx_tvalid        (tx_tvalid[p]),
-@@ -481,6 +483,7 @@
+@@ -484,6 +486,7 @@
      .ex_ready       (ex_ready),
      .eng_wait       (eng_wait),
      .buf_free       (buf_free),
@@ -56,7 +56,7 @@
          admit[p][s]     = req_ready[p][s] & passed & ~bad_key & ~no_room & ~port_busy[p]
 --- a/rtl/tsr_host.sv
 +++ b/rtl/tsr_host.sv
-@@ -51,7 +51,7 @@
+@@ -52,7 +52,7 @@
    input  logic [NUM_PORTS-1:0][NUM_EVENTS-1:0] ev
  );
  

@@ -70,6 +70,7 @@ module tsr #(
   logic rst_core_sync_n;
   logic rst_fabric_sync_n;
   logic key_clear_core;
+  logic test_entered_core;
   logic key_clear_fabric;
   logic scan_shift_core;
   logic scan_shift_fabric;
@@ -92,6 +93,7 @@ module tsr #(
     .clk        (clk_core),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
+    .entered    (test_entered_core),
     .key_clear  (key_clear_core),
     .scan_shift (scan_shift_core)
   );
@@ -100,6 +102,7 @@ module tsr #(
     .clk        (clk_fabric),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
+    .entered    (),
     .key_clear  (key_clear_fabric),
     .scan_shift (scan_shift_fabric)
   );
@@ -588,6 +591,7 @@ module tsr #(
     .clk_core          (clk_core),
     .rst_core_n        (rst_core_sync_n),
     .key_clear_core    (key_clear_core),
+    .test_entered_core (test_entered_core),
     .scan_shift_core   (scan_shift_core),
     .core_ready        (core_ready),
     .cfg               (cfg),

@@ -22,6 +22,7 @@ module tsr_host
   input  logic        clk_core,
   input  logic        rst_core_n,
   input  logic        key_clear_core,
+  input  logic        test_entered_core,
   input  logic        scan_shift_core,
   input  logic        core_ready,
   output cfg_t        cfg,
@@ -439,7 +440,11 @@ module tsr_host
   logic          commit_take;
   logic          commit_clk;
 
-  assign commit_take = (commit_state == COMMIT_IDLE) & key_req_seen & core_ready & fabric_up_seen;
+  // No commit starts once the core has seen test mode: the fabric may clear its staged words
+  // several core cycles after the core's own clear, and a commit taken in between would hold
+  // the staged key in kw_data through the scan unload.
+  assign commit_take = (commit_state == COMMIT_IDLE) & key_req_seen & core_ready & fabric_up_seen
+                     & ~test_entered_core;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin

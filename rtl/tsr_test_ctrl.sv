@@ -3,6 +3,7 @@ module tsr_test_ctrl (
   input  logic clk,
   input  logic test_mode,
   input  logic scan_en,
+  output logic entered,     // test mode seen by this clock
   output logic key_clear,
   output logic scan_shift
 );
@@ -11,7 +12,6 @@ module tsr_test_ctrl (
   // wide and timed from flops whatever the phase of its rise: the synchronizer's output raises
   // key_clear, and armed ends it one edge later. Test mode low holds all three flops cleared.
   // None of them is a scan flop: they must hold through shifting.
-  logic entered;
   logic armed;
 
   tsr_sync u_entry (
