@@ -113,7 +113,7 @@ module tsr_dispatch
   logic [NUM_PORTS-1:0][1:0] hold_cls;
   logic [NUM_PORTS-1:0]      hold_vlan;
   logic [NUM_PORTS-1:0]      hold_auth;
-  logic [NUM_PORTS-1:0]      free_write;  // update F, no flush in or since the decision
+  logic [NUM_PORTS-1:0]      free_write;  // update F, no flush since the decision
 
   assign decided = |adm_valid;
 
@@ -292,10 +292,10 @@ module tsr_dispatch
         end else if (times_port_done[p]) begin
           port_busy[p] <= 1'b0;
         end
-        if (flush[p]) begin
-          free_write[p] <= 1'b0;
-        end else if (chosen[p] & pick_admit) begin
+        if (chosen[p] & pick_admit) begin
           free_write[p] <= 1'b1;
+        end else if (flush[p]) begin
+          free_write[p] <= 1'b0;
         end
       end
     end
