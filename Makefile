@@ -24,7 +24,7 @@ export TMPDIR = /tmp
 .PHONY: ci bench synth scan floorplan global spares stitch place cts groute droute closure antenna final signoff handoff ci-flow check-sdc check-floorplan test-check-floorplan early image clean-flow FORCE
 
 # CONTINUOUS INTEGRATION
-ci: bench ci-flow test-check-floorplan
+ci: bench ci-flow test-check-floorplan check-test-entry test-check-test-entry
 	$(MAKE) early SIGNOFF_OUT=build/signoff/ci_early
 
 bench:
@@ -151,12 +151,12 @@ $(OUT)/final.odb: $(OUT)/final.stamp
 # after another beside the sign-off run, each into a log of its own that is shown when both end;
 # the clock checks read the sign-off run's extracted parasitics of each corner, so they come last.
 SIGNOFF_PARASITICS = $(if $(SIGNOFF_OUT),$(SIGNOFF_OUT),build/signoff/$(DESIGN))/parasitics
-OWN_CHECKS_BESIDE ?= check-floorplan check-tm2 scan-sim xsim test-checks test-scan-sim test-xsim
-OWN_CHECKS_AFTER ?= check-layout
+OWN_CHECKS_BESIDE ?= check-floorplan check-tm2 scan-sim xsim test-checks test-scan-sim test-xsim test-check-test-entry
+OWN_CHECKS_AFTER ?= check-layout check-test-entry
 OWN_CHECK_ARGS = CHECK_ODB=$(OUT)/final.odb LAYOUT_ODB=$(OUT)/final.odb \
   SPEF_SLOW=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef SPEF_TYP=$(SIGNOFF_PARASITICS)/typ_1p20V_25C.spef \
   SPEF_FAST=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef \
-  SCAN_NETLIST=$(OUT)/final.v XSIM_NETLIST=$(OUT)/final.v
+  SCAN_NETLIST=$(OUT)/final.v XSIM_NETLIST=$(OUT)/final.v TEST_ENTRY_DESIGN=$(OUT)/final.odb
 OWN_LOGS = $(OUT)/logs/own_checks
 signoff: $(OUT)/final.odb
 	@status=0; rm -rf $(OWN_LOGS); mkdir -p $(OWN_LOGS); \

@@ -69,7 +69,9 @@
       "+test=launch",
       "+test=keys",
       "+test=resets",
-      "+test=header"
+      "+test=header",
+      "+test=key_drop",
+      "+test=pending_writes"
     ]
   },
   "spec": "doc/interface.rst",

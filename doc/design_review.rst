@@ -30,7 +30,8 @@ First review
      - serious
      - Launching on the steerable time counter makes a backward step stall every reply and a
        forward step release them all at once, one of them before its digest check.
-     - Launches count on a free-running cycle counter; T2 and T3 are fixed at admission.
+     - Launches count on a free-running cycle counter; T2 and T3 come from one reading of the
+       time counter after admission.
      - ``+test=time``
    * - DR-3
      - serious
@@ -49,13 +50,18 @@ First review
      - serious
      - A scan unload after an exchange shows the key, round key and staging registers, and
        ``scan_en`` shifts with ``test_mode`` low.
-     - Key registers are cleared in the first cycle after ``test_mode`` rises; scan enables
-       see ``scan_en`` only after that cycle.
+     - ``test_mode`` passes a two-flop synchronizer in each domain, whose output raises
+       ``key_clear`` for one whole cycle, so every key register is cleared by the third rising
+       edge after the rise (the fourth if it came too close to the first); scan enables see
+       ``scan_en`` only from the next edge. The clear's paths from these flops to every key
+       register are timed at the functional clock.
      - ``+test=keys`` checks that a staged key and the engine's key are cleared in test mode;
        ``make scan-sim`` provisions a key in each group, runs an authenticated exchange on
        each port with ``scan_en`` toggling, enters test mode and unloads every chain of the
        stitched netlist, and finds no 32-bit slice of either key, its subkeys or its round
-       keys; ``make test-scan-sim`` shows the search fails when the key clear is tied off
+       keys; ``make test-scan-sim`` shows the search fails when the key clear is tied off;
+       ``make check-test-entry`` (timing of the clear from the entry synchronizer to every key
+       register)
    * - DR-6
      - serious
      - A MAC that holds ``tx_tready`` low at a launch, or a link that drops to 100 Mb/s,
@@ -74,8 +80,9 @@ First review
      - moderate
      - Advancing the free time by the wire time after an idle port lets a plain reply start
        before an authenticated one has left the wire.
-     - The free time becomes max(E, F) + W at each admission, with its fraction.
-     - ``+test=launch``
+     - The free time becomes max(E, F) + W at each admission, with its fraction; a flush
+       keeps the end of the wire time of the last reply sent.
+     - ``+test=launch``, ``+test=pending_writes`` (its flush section)
    * - DR-9
      - moderate
      - Launch times in nanoseconds fall between clock ticks, so replies leave up to 7.5 ns
@@ -138,8 +145,8 @@ Second review
      - serious
      - A step during reception puts T2 (stamped at ``sof``) and T3 (predicted at admission)
        on different scales.
-     - The parser keeps the cycle count at ``sof``; T2 and T3 are both computed at admission
-       from one reading of the counter.
+     - The parser keeps the cycle count at ``sof``; T2 and T3 are both computed after
+       admission from one reading of the counter.
      - ``+test=time`` (step during reception)
    * - R2-3
      - serious
@@ -302,7 +309,8 @@ unless another run is named. "Open" means that no run checks the case yet.
    * - ECO-7
      - gap
      - A ``LINK_SPEED`` write in a KoD's admission cycle had no single outcome.
-     - The KoD is flushed with ``L = E`` and counted in ``DROP_FLUSH``.
+     - The KoD is flushed, with its ``L`` formed from the ``F`` that the flush sets, and counted
+       in ``DROP_FLUSH``.
      - ``kod_flush`` (write 20 cycles after the last beat); ``kod_flush_cycle`` (a
        ``LINK_SPEED`` write swept across the cycle in which a reply launches and a KoD is
        admitted: in the write's own cycle the reply leaves and the KoD is flushed)
@@ -431,3 +439,46 @@ reached the revision's detailed routing.
        [frozen] still excepted ``*buf_over_half*``, which would hide a moved or renamed flop.
      - The exception is gone, and the run record gives both checks' unproved points.
      - Open. The revision's ``equiv``, ``rtl`` and ``frozen`` did not run in the trial.
+
+Review of the entry, flush and offset mends
+-------------------------------------------
+
+Four mends of the RTL (test-mode entry through a synchronizer, the free time that a flush
+keeps, one ``NTP_SEC_OFFSET`` for T2 and T3, and the wait of an authenticated request for its
+key before ``DROP_BUSY``) and the one-site padding of the spare gates were reviewed by a reader
+who had only the requirements, the plan and a description of each change. No fault was found in
+the offset hold, the drop order or the padding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 28 22
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - RM-1
+     - serious
+     - A key commit is crossing into the core when ``test_mode`` rises. The core clears
+       ``kw_data`` at its third edge, and the fabric clears the staged words only at its fourth
+       (up to about four fabric periods later). The core takes the commit in between and loads
+       the staged key into ``kw_data``, which the next unload shows.
+     - No key commit starts once the core's synchronized ``test_mode`` is set. A
+       ``KEY_COMMIT`` write in test mode waits until ``test_mode`` falls.
+     - ``make scan-sim`` (case with a commit in flight at entry)
+   * - RM-2
+     - minor
+     - The ECO revision's *Where KoD requests meet* still stated that a flush sets F to w, so
+       that a KoD admitted in the flush cycle launches at E. With a 110-byte reply sent ten
+       cycles before w at 100 Mb/s, its launch cycle is about w + 1,416.
+     - The text states L = max(E, ceil(F)) with the F that the flush sets.
+     - ``+test=pending_writes`` (its flush section) on the revision bench
+   * - RM-3
+     - minor
+     - An admission decided in the flush cycle w keeps its update of F, although the
+       interface says that a flushed admission does not move F.
+     - None. The admission decided in w is admitted in w + 1, after the flush, so its reply is
+       not flushed and launches, and its wire time must stay in F. A probe that let the flush
+       win started the next reply 9.7 cycles inside that wire time.
+     - ``+test=launch`` (``LINK_SPEED`` write swept across the admission cycle)

@@ -128,7 +128,8 @@ Clocks
 
 In scan shift both clocks run at 20 MHz, with ``test_mode`` and ``scan_en`` high. The block
 synchronizes everything that crosses between the two clocks, so the chip needs no relation
-between them.
+between them, and ``clk_fabric`` may run at any frequency up to the 100 MHz at which the block
+is timed, asynchronous to ``clk_core``.
 
 The port budgets below are the specification's. Each counts from the mean arrival of the clock
 at the block's port registers. The chip must therefore balance ``clk_core`` between the MAC
@@ -187,10 +188,11 @@ Until then ``mac*_rx_tready`` stays low and core register accesses get an ERROR 
 the host must poll ``STATUS`` before it configures the block.
 
 In test mode the reset synchronizers are bypassed and the pins reset the flops directly, so the
-test controller must hold both reset pins high while it shifts. The block clears its key
-registers in the first cycle of each clock after ``test_mode`` rises, and it ignores
-``scan_en`` until then. The test controller must therefore give each clock at least one edge
-between raising ``test_mode`` and the first shift.
+test controller must hold both reset pins high while it shifts. The block synchronizes
+``test_mode`` to each clock before it clears its key registers and lets ``scan_en`` through
+(*Interface of tsr*, section *Test mode*). The test controller may therefore raise
+``test_mode`` with the clocks running or stopped, and must give at least four rising edges of
+each clock between raising ``test_mode`` and the first shift edge.
 
 Power
 -----

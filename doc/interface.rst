@@ -114,8 +114,9 @@ Each port holds its requests in two request slots. A frame takes a free slot at 
 beat. A frame that is not a request frees it after its last beat, once a limiter lookup that
 it started has been answered. A request keeps its slot until it is dropped or, once
 admitted, until its reply is in the buffer and, for an authenticated request, its exchange
-has ended. A frame whose first beat finds no stamp or no free slot is discarded, and counted
-in ``DROP_SLOT`` if it is a request.
+has ended. A plain NTP or PTP request frees its slot at most 48 cycles after its admission.
+A frame whose first beat finds no stamp or no free slot is discarded, and counted in
+``DROP_SLOT`` if it is a request.
 
 Transmit.
  - A first beat accepted in cycle ``c`` goes on the wire a fixed latency after ``c``,
@@ -126,9 +127,10 @@ Transmit.
  - A first beat may come up to one cycle before the previous reply's wire time (its bytes
    plus 24) has ended. The MAC absorbs this in the interframe gap, keeping the average gap.
 
-The block samples ``tx_tready`` every cycle. It raises ``tvalid`` for a reply in its
-launch cycle ``L`` only if the reply is complete, its request passed its digest check, and
-``tx_tready`` was high in cycle ``L - 1``. Otherwise the reply is dropped and counted. The
+The block samples ``tx_tready`` every cycle. It presents a reply's beats in consecutive
+cycles, ``tvalid`` high from the first beat through ``tlast``. It raises ``tvalid`` for a reply
+in its launch cycle ``L`` only if the reply is complete, its request passed its digest check,
+and ``tx_tready`` was high in cycle ``L - 1``. Otherwise the reply is dropped and counted. The
 block holds ``tvalid`` and the beat until accepted, as AXI requires. ``TX_STALLS`` counts
 every cycle in which ``tx_tvalid`` is high and ``tx_tready`` low, so a beat that waits three
 cycles counts three.
@@ -150,8 +152,8 @@ otherwise ignored.
    * - EtherType
      - 0x0800, or 0x8100 followed by a 16-bit TCI and 0x0800 (one VLAN tag, any TCI)
    * - IPv4 header
-     - version 4, IHL 5, header checksum correct, no fragment (MF = 0, offset = 0),
-       protocol 17
+     - version 4, IHL 5, header checksum correct (the one's complement sum of the header's ten
+       16-bit words is 0xFFFF), no fragment (MF = 0, offset = 0), protocol 17
    * - IPv4 destination
      - the port's ``IPV4`` or, for PTP only, 224.0.1.129
    * - lengths
@@ -182,9 +184,11 @@ a higher key ID, or with a key ID whose stored subkey is zero, is dropped and co
 ``DROP_KEY``. A request whose digest does not match is dropped and counted in ``DROP_AUTH``.
 
 Every request is also checked by the rate limiter (below), and a request over the limit is
-dropped and counted in ``DROP_RATE``. The limiter looks the request up when its UDP
-destination port is known, so a frame that is later found bad (``tuser``, or a wrong length)
-has already used its credit, and so has a request within the limit whose key is unknown.
+dropped and counted in ``DROP_RATE``. A frame that holds a request slot is looked up when its
+destination MAC, EtherType, IPv4 header (with a total length of its class), IPv4 destination
+and UDP destination port hold and the enables allow it. A frame that is later found bad (UDP
+length, NTP or PTP payload fields, frame length or ``tuser``) has already used its credit, and
+so has a request within the limit whose key is unknown.
 
 A dropped request is counted once. Before admission the first drop in this order applies:
 ``DROP_SLOT``, ``DROP_RATE``, ``DROP_KEY``, ``DROP_BUSY``. A request over the limit is
@@ -217,28 +221,39 @@ free time, a cycle count with a 16-bit fraction. Then
 PTP, plus 4 with a VLAN tag. ``F`` carries its fraction forward, so replies at full line
 rate keep their average spacing exactly and the sustained rate holds at any scheduler depth.
 A write to a port's ``LINK_SPEED`` or ``EGRESS_LAT`` takes effect in one cycle ``w`` and sets
-the port's ``F`` to ``w``.
+the port's ``F`` to the later of ``w`` and ``L + W`` of the port's last reply sent (counted in
+``TX_REPLIES``), where ``L``, at or before ``w``, is that reply's launch cycle and ``W`` its
+wire time at the ``LINK_SPEED`` in force in ``L - 1``. The flushed replies give their wire time
+back.
 
 The launch cycle ``L`` is the cycle in which the reply's first beat is presented
 (``tx_tvalid`` high). Launches are counted on a free-running cycle counter that time steps,
 sets and 1PPS alignment never move. The engine takes 66 cycles an exchange and starts an
 admitted exchange in the cycle after admission or when it finishes the previous one; ``B``
 is that wait. With the reset values of ``LAT_AUTH`` (74) an authenticated reply is complete
-before its launch cycle. A reply that is not complete at ``L``, or whose ``tx_tready`` was low
-in ``L - 1``, is dropped and counted in ``DROP_LAUNCH``.
+before its launch cycle. A plain reply is complete before its launch cycle from ``LAT_PLAIN``
+28 and a PTP reply from ``LAT_PTP`` 29, with or without a VLAN tag, when its time reading
+(below) is made in ``a + 6`` and its port's buffer takes no other writes while the reply is
+being written. Each cycle by which the reading comes later adds at most one, and so does each
+cycle of such other writes (another reply's words or a digest). The reset values (40) cover 12
+(plain) and 11 (PTP) of these cycles. A reply that is not complete at ``L``, or whose
+``tx_tready`` was low in ``L - 1``, is dropped and counted in ``DROP_LAUNCH``.
 
-Timestamps. T2 and T3 are taken from one reading of the time counter at admission, so they
-are on one time scale whatever steps or alignments happen before or after:
+Timestamps. T2 and T3 are taken from one reading of the time counter, made after admission in
+``a + 6`` or, while the other port's reading or a ``TIME_ADDEND`` write goes first, up to 12
+cycles later. So they are on one time scale whatever steps or alignments happen before or
+after, and a step between admission and the reading is in both:
 
 - T2 = time(``sof`` cycle) - ``INGRESS_LAT``
 - T3 = time(``L``) + ``EGRESS_LAT``
 
-where time(c) is the counter's value in cycle c as predicted at admission by its addend,
+where time(c) is the counter's value in cycle c as predicted from that reading by its addend,
 truncated to whole nanoseconds. Without a step, set, alignment or addend write between the
 ``sof`` cycle and ``L``, time(``sof``) and time(``L``) equal the values seen on ``tod_sec``
 and ``tod_nsec`` one cycle later.
 
-The NTP form of a time is seconds + ``NTP_SEC_OFFSET`` (modulo 2^32) and the fraction
+The NTP form of a time is seconds + ``NTP_SEC_OFFSET`` (modulo 2^32), with the
+``NTP_SEC_OFFSET`` of the reading's cycle for T2 and T3 alike, and the fraction
 ``(ns x 18446744074) >> 32``. The PTP form is the 48-bit seconds and the 32-bit nanoseconds.
 
 Authenticated exchange latency. From a request's last beat to its reply's first beat, with
@@ -326,7 +341,10 @@ bit, the 15-bit tag and a 16-bit theoretical arrival time ``TAT``.
 
 Time counts in ticks of ``LIM_PRESCALE + 1`` cycles, as a 16-bit tick count ``t`` that wraps.
 ``t`` is zero at the core reset and advances when a cycle counter, also cleared then, reaches
-``LIM_PRESCALE``; a lookup uses ``t`` of two cycles before its decision.
+or exceeds ``LIM_PRESCALE``, and the counter then restarts from zero. A lookup uses ``t`` of
+the cycle in which it compares the entries of its set: the eighth cycle after the beat that
+carries the UDP destination port, later while other lookups or a walk step go first, and
+always before the decision.
 A lookup of a client whose entry is found passes when ``TAT - t`` (as a signed 16-bit value)
 is at most ``LIM_TOLERANCE``; it then sets ``TAT = max(TAT, t) + LIM_INTERVAL`` (the maximum
 taken on the signed difference). Over the limit, the entry is left unchanged. A client with no
@@ -363,30 +381,37 @@ The counter holds seconds (48 bits), nanoseconds (30 bits) and a 32-bit fraction
 nanosecond. Each cycle it adds ``TIME_ADDEND`` (whole ns in ``TIME_ADDEND_NS``, fraction in
 ``TIME_ADDEND_FRAC``, reset 7.518 ns), carrying into seconds at 10^9 ns. The seconds are
 PTP (TAI) seconds; ``NTP_SEC_OFFSET`` converts to NTP seconds (reset 2,208,988,763, the
-offset of 1 January 1900 less 37 leap seconds).
+offset of 1 January 1900 less 37 leap seconds). The counter takes a new addend only when no
+time reading or ``TIME_CMD`` command still uses the old one, so after a ``TIME_ADDEND_NS`` or
+``TIME_ADDEND_FRAC`` write that takes effect in cycle ``w`` (the first cycle in which the
+register holds it) it adds the new value from cycle ``w + 8`` at the latest, at most 5 cycles
+after the write's AHB transfer ends.
 
-``TIME_CMD`` commands take effect in one cycle, in this order if several bits are set:
-``SET`` loads ``TIME_SET_*`` with a zero fraction (the addend is not added in that cycle);
-``STEP`` adds the signed ``TIME_STEP_SEC`` and ``TIME_STEP_NS`` (its magnitude below 10^9)
-on top of that cycle's addend; ``SNAP`` copies the counter, after ``SET`` and ``STEP``, into
-``TIME_SNAP_*``. ``tod_valid`` rises on the first ``SET`` or 1PPS alignment after a core reset.
+A ``TIME_CMD`` write takes effect in one cycle within its AHB transfer, in this order if
+several bits are set: ``SET`` loads ``TIME_SET_*`` with a zero fraction (the addend is not
+added in that cycle); ``STEP`` adds the signed ``TIME_STEP_SEC`` and ``TIME_STEP_NS`` (its
+magnitude below 10^9) on top of that cycle's addend; ``SNAP`` copies the counter, after ``SET``
+and ``STEP``, into ``TIME_SNAP_*``. With ``SET`` and ``STEP`` in one write the counter takes
+``TIME_SET_*`` plus the step, without the addend. ``tod_valid`` rises on the first ``SET`` or
+1PPS alignment after a core reset.
 
-1PPS. ``pps_in`` passes a two-flop synchronizer; a rising edge is detected three cycles after
-the cycle in which ``pps_in`` was first sampled high. The block captures the time of that
-first sample, time(detect) - 3 x ``TIME_ADDEND``, in ``PPS_CAPT_*`` and counts it in
-``PPS_COUNT``. With ``PPS_CTRL.ALIGN`` set it also aligns the counter in the detect cycle, so
-that the first sample's time becomes the nearest whole second (nanoseconds below 5 x 10^8
-round down) with a zero fraction.
+1PPS. ``pps_in`` passes a two-flop synchronizer and is sampled at each rising edge of
+``clk_core``. The first sample's cycle is the cycle at whose end ``pps_in`` is first sampled
+high, and a rising edge is detected three cycles after it. The block captures the time of the
+first sample's cycle, time(detect) - 3 x ``TIME_ADDEND``, in ``PPS_CAPT_*`` and counts it in
+``PPS_COUNT``. With ``PPS_CTRL.ALIGN`` set it also aligns the counter in the detect cycle: from
+the cycle after the detect cycle the counter reads as if the first sample's cycle had been the
+whole second nearest to its time (nanoseconds below 5 x 10^8 round down), with a zero fraction.
 
 Registers
 ---------
 
 Word addresses; every access is a 32-bit word (``hsize`` = 2). Fabric registers are
-always accessible. Core registers (0x100 and above) and ``KEY_COMMIT`` take wait states
-while the transfer crosses into the core, about ten fabric cycles, and get an ERROR response
-while the core is in reset or not ready. Other sizes, and writes to read-only registers,
-get an ERROR response. Unmapped addresses read zero and ignore writes. Bits outside a
-register's fields read as zero and are ignored when written, so ``KEY_COMMIT`` takes the key
+always accessible. Core registers (0x100 and above) and ``KEY_COMMIT`` writes take wait
+states while the transfer crosses into the core, about ten fabric cycles, and get an ERROR
+response while the core is in reset or not ready. Other sizes, and writes to read-only
+registers, get an ERROR response. Unmapped addresses read zero and ignore writes. Bits outside
+a register's fields read as zero and are ignored when written, so ``KEY_COMMIT`` takes the key
 ID from bits 8:0 alone and ``TIME_CMD`` ignores bits 31:3.
 
 .. list-table::
@@ -412,7 +437,7 @@ ID from bits 8:0 alone and ``TIME_CMD`` ignores bits 31:3.
      - ``KEY_COMMIT``
      - W
      -
-     - bits 8:0 key ID; writes ``KEY_DATA0..7`` to that ID
+     - bits 8:0 key ID; writes ``KEY_DATA0..7`` to that ID; reads return 0
    * - 0x020 + 4i
      - ``KEY_DATAi``
      - W
@@ -547,7 +572,7 @@ ID from bits 8:0 alone and ``TIME_CMD`` ignores bits 31:3.
      - ``TIME_CMD``
      - W
      -
-     - bit 0 ``SET``, 1 ``STEP``, 2 ``SNAP``
+     - bit 0 ``SET``, 1 ``STEP``, 2 ``SNAP``; reads return 0
    * - 0x1A0
      - ``TIME_SNAP_SEC_HI``
      - R
@@ -636,7 +661,8 @@ A flush in cycle ``w`` marks every reply of the port that was admitted in or bef
 and whose launch cycle is after ``w``. Each is dropped in its launch cycle and counted in
 ``DROP_FLUSH``, and its slot is freed then. A reply whose launch cycle is ``w`` or earlier
 leaves as planned, and a request admitted after ``w`` is not flushed. A reply whose digest
-check fails frees its slot and scheduler entry when the check completes.
+check fails frees its slot and scheduler entry when the check completes. A flushed reply whose
+digest check fails before its launch cycle counts in ``DROP_AUTH``.
 
 Where requests meet
 -------------------
@@ -691,10 +717,14 @@ the clear walk is running.
 Test mode
 ---------
 
-With ``test_mode`` high the reset synchronizers pass the reset pins through. In the first
-``clk_core`` and ``clk_fabric`` cycle after ``test_mode`` rises every register that can hold
-key material is cleared, and ``scan_en`` is ignored until then. The key macros' read data
-is never captured while ``test_mode`` is high.
+With ``test_mode`` high the reset synchronizers pass the reset pins through. ``test_mode`` is
+synchronized to ``clk_core`` and to ``clk_fabric``. Counting the rising edges of each clock
+after ``test_mode`` rises, every register of that clock's domain that can hold key material is
+cleared by edge 3, or by edge 4 if the rise came too close to edge 1, and ``scan_en`` is
+ignored up to and including that edge. The first edge that can shift is edge 4 or 5. The key
+macros' read data is never captured while ``test_mode`` is high. From the ``clk_core`` edge at
+which the core's synchronized ``test_mode`` rises, no key commit starts, so a ``KEY_COMMIT``
+write then waits until ``test_mode`` falls.
 
 ECO revision
 ------------
@@ -914,9 +944,10 @@ Where KoD requests meet
   order. A write that takes effect after the lookup has ended has no effect on the request, and
   the KoD decision itself reads no register.
 - A write to the port's ``LINK_SPEED`` or ``EGRESS_LAT`` that takes effect in the admission cycle
-  ``w`` of a KoD flushes the KoD with the port's other pending replies. The flush sets ``F`` to
-  ``w`` before the KoD's launch cycle is formed, so ``L = E``, and ``F`` stays ``w`` because a
-  flushed admission does not move it. The KoD is dropped in ``L`` and counted in ``DROP_FLUSH``,
+  ``w`` of a KoD flushes the KoD with the port's other pending replies. The flush sets ``F``
+  (see *Admission and launch*) before the KoD's launch cycle is formed, so
+  ``L = max(E, ceil(F))`` with that ``F``, and ``F`` keeps that value because a flushed
+  admission does not move it. The KoD is dropped in ``L`` and counted in ``DROP_FLUSH``,
   and its slot counts until ``L``.
 - Such a write in the decision cycle of an over-limit request that is dropped for its occupancy
   has no effect on that request, which counts in ``DROP_RATE``.

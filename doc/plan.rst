@@ -306,16 +306,18 @@ Launch timing
 - Because L is rounded up and the next L is not, a first beat can come up to one cycle before
   the previous reply's wire time has ended. The MAC contract allows exactly this and absorbs it
   in the interframe gap.
-- T2 and T3 come from one reading of the time counter at admission. T2 is predicted back to the
-  ``sof`` cycle and T3 forward to L, so they share one time scale even when a step falls
-  between reception and launch. T3 is the counter's value at a clock tick, which is where the
-  launch happens.
+- T2 and T3 come from one reading of the time counter, made after admission. T2 is predicted
+  back to the ``sof`` cycle and T3 forward to L, so they share one time scale even when a step
+  falls between reception and launch. T3 is the counter's value at a clock tick, which is where
+  the launch happens.
 - A reply leaves in cycle L only if it is complete, its digest check passed, and ``tx_tready``
   was high in L - 1. Otherwise it is dropped and counted, because its signed T3 would be wrong
   on the wire.
 - A write to a port's ``LINK_SPEED`` or ``EGRESS_LAT`` flushes the port. Every admitted reply
-  that has not left is dropped in its launch cycle, and F is set to the current cycle. The
-  flushed replies were spaced for the old link speed or carry the old egress latency in T3.
+  that has not left is dropped in its launch cycle, and F is set to the later of the current
+  cycle and L + W of the port's last reply sent, so that the next reply cannot start inside that
+  reply's wire time. The flushed replies were spaced for the old link speed or carry the old
+  egress latency in T3, and they give their wire time back.
 
 Clocks, resets and crossings
 ----------------------------
@@ -353,7 +355,8 @@ the three cycles of the other clock. Every control flop clears asynchronously, s
 reset needs no edge of its own. Its four-cycle figure is a floor with one cycle of margin over
 the synchronizer count.
 
-All crossing logic sits in the host unit, next to the AHB pins.
+All crossing logic sits in the host unit, next to the AHB pins, except the 1PPS input and the
+test-mode entry.
 
 .. list-table::
    :header-rows: 1
@@ -382,6 +385,9 @@ All crossing logic sits in the host unit, next to the AHB pins.
    * - ``pps_in``
      - pin to core
      - ``tsr_sync``; the capture is compensated for the synchronizer's fixed latency
+   * - ``test_mode``
+     - pin to core and to fabric
+     - ``tsr_sync`` in each domain's test controller, held cleared while ``test_mode`` is low
 
 Every handshake is four-phase: request up, acknowledge up, request down, acknowledge down.
 Every control bit crosses through ``tsr_sync``, and the data of a channel is a qualified
@@ -500,18 +506,18 @@ Test
 
 Every flop becomes a scan flop (``sg13g2_sdfrbp_*``) in the flow. There are eight chains,
 stitched by placement after global placement: chains 0 to 6 on ``clk_core`` and chain 7 on
-``clk_fabric``. The flop in each domain that arms test mode is left out of the chains, because
-it must hold its value through shifting. With ``test_mode`` high the reset synchronizers pass
-the reset pins through, so in the shift mode the reset pins are timed as inputs of the shift
-clock, with recovery and removal, at 20% of its period like every other port. In the
-functional mode both ``test_mode`` and ``scan_en`` are held low.
+``clk_fabric``. The three flops in each domain that enter test mode (below) are left out of the
+chains, because they must hold their values through shifting. With ``test_mode`` high the reset
+synchronizers pass the reset pins through, so in the shift mode the reset pins are timed as
+inputs of the shift clock, with recovery and removal, at 20% of its period like every other
+port. In the functional mode both ``test_mode`` and ``scan_en`` are held low.
 
 - Each clock's flops are cut into strips of equal count from west to east, one strip per
   chain, and each strip is walked in 40 um bands, so neighbours in a chain are neighbours on
   the die.
 - No chain mixes clocks, so no chain needs a lockup latch.
-- The first stage of every synchronizer is followed in its chain by its own second stage, so
-  no chain ends on a first stage and no other flop samples it.
+- The first stage of every other synchronizer is followed in its chain by its own second stage,
+  so no chain ends on a first stage and no other flop samples it.
 - Each chain ends on a flop with a reset, so that ``scan_out`` is known after reset in
   functional mode, and reaches its port through a buffer of its own.
 - The scan enable of every flop is the domain's ``scan_shift``, the same net that drives the
@@ -523,11 +529,18 @@ flops, flow report ``scan_chains.rpt``), so a full unload takes 1,822 shift cloc
 Every register group of eight or more bits that loads under an enable is clocked through
 ``tsr_clock_gate`` (``sg13g2_slgcp_1``), whose test enable is the unit's ``scan_shift``.
 
-No scan unload may show a key. In the first ``clk_core`` and ``clk_fabric`` cycle after
-``test_mode`` rises, ``key_clear`` clears every register that can hold key material (the fabric
-staging words, the commit register, the key capture registers, the pending and next key
-buffers, the round key, the state, the chaining value and the tag). ``scan_shift`` follows
-``scan_en`` only after that cycle. The key capture registers never load while ``test_mode`` is
+No scan unload may show a key. In each domain ``test_mode`` passes a two-flop synchronizer
+(``tsr_sync``) that ``test_mode`` low holds cleared. Its output raises ``key_clear``, and a
+third flop, ``armed``, ends it one edge later and from then on lets ``scan_en`` through to
+``scan_shift``. Counting the rising edges of the domain's clock after ``test_mode`` rises, the
+synchronizer takes the rise at edge 1 (edge 2 if the rise came too close to edge 1), and
+``key_clear`` is high for one whole cycle. It clears every register that can hold key material
+(the fabric staging words, the commit register, the key capture registers, the pending and next
+key buffers, the round key, the state, the chaining value and the tag) by edge 3 or 4, and
+``scan_en`` is ignored up to and including that edge, so the first edge that can shift is edge
+4 or 5. Because ``key_clear`` comes from flops whatever the phase of the rise, its paths to
+every load are timed at the functional clock, and ``make check-test-entry`` confirms that every
+load is reached by a timed path. The key capture registers never load while ``test_mode`` is
 high, so a capture cycle cannot read a key macro either.
 
 Timing

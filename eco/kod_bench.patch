@@ -8,7 +8,7 @@
    localparam longint      NS_PER_SEC     = 64'd1000000000;
  
    class tsr_model;
-@@ -279,6 +280,13 @@
+@@ -291,6 +292,13 @@
        return OUT_REPLY;
      endfunction
  
@@ -22,7 +22,7 @@
      // FIELDS
  
      static function logic [15:0] get16(bytes_t data, int offset);
-@@ -744,8 +752,11 @@
+@@ -756,8 +764,11 @@
  
      // REPLY FRAMES
  
@@ -35,7 +35,7 @@
        bytes_t frame;
        bytes_t body;
        bit group = request.kind == KIND_PTP && request.dst_ip == PTP_GROUP_IPV4;
-@@ -782,13 +793,16 @@
+@@ -794,13 +805,16 @@
        end else begin
          logic [63:0] receive = tsr_model::ntp_form(t2, configuration.ntp_sec_offset);
          logic [63:0] transmit = tsr_model::ntp_form(t3, configuration.ntp_sec_offset);
@@ -57,27 +57,27 @@
          for (int i = 40; i < 48; i++) body.push_back(request.ntp[i]);
 --- a/tb/tsr_tb.sv
 +++ b/tb/tsr_tb.sv
-@@ -209,6 +209,9 @@
-     int           admit;
-     int           latency;
+@@ -211,6 +211,9 @@
      bit           use_sign_key;
+     bit           no_room;     // finds no free reply slot or scheduler entry at its decision
+     bytes_t       reply;
 +    bit           kod;
 +    bit           kod_free;    // a KoD or an ordinary reply may be sent
 +    bit           kod_sent;
  
      function new();
        id = 0;
-@@ -253,6 +256,9 @@
-       admit = 0;
+@@ -256,6 +259,9 @@
        latency = 0;
        use_sign_key = 1'b0;
+       no_room = 1'b0;
 +      kod = 1'b0;
 +      kod_free = 1'b0;
 +      kod_sent = 1'b0;
      endfunction
    endclass
  
-@@ -1113,6 +1119,47 @@
+@@ -1182,6 +1188,47 @@
      events[port].push_back(event_record);
    endfunction
  
@@ -125,7 +125,7 @@
    // RECEIVE SIDE SCOREBOARD
  
    function automatic void port_known(rx_item item, longint cycle);
-@@ -1190,6 +1237,7 @@
+@@ -1259,6 +1306,7 @@
        item.mask = 1 << OUT_SLOT;
      end else if (item.force_mask >= 0) begin
        item.mask = item.force_mask;
@@ -133,10 +133,10 @@
        if (item.use_sign_key) begin
          item.fetch_key = item.request.key;
          item.fetch_k1 = item.request.k1;
-@@ -1205,6 +1253,15 @@
+@@ -1274,6 +1322,15 @@
                       tsr_model::cmac_tag(item.fetch_key, item.fetch_k1, item.request.ntp_header()) != item.request.digest();
        end
-       item.mask = 1 << tsr_model::request_outcome(item.kind, over_rate, key_unknown, digest_bad);
+       item.mask = 1 << tsr_model::request_outcome(item.kind, over_rate, key_unknown, digest_bad, item.no_room);
 +      if (over_rate && item.kind != KIND_PTP) begin
 +        int answered = 1 << tsr_model::request_outcome(item.kind, 1'b0, key_unknown, digest_bad);
 +        int low;
@@ -149,35 +149,38 @@
      end
      pending[port].push_back(item);
      note_admission(port, item);
-@@ -1514,17 +1571,23 @@
-       return;
-     end
+@@ -1590,12 +1647,17 @@
      foreach (readings[i]) begin
--      if (!matched) begin
-+      for (int form = 0; form < (item.kod_free ? 2 : 1) && !matched; form++) begin
-+        bit kod = form == 0 ? item.kod : !item.kod;
-         time_t t2 = tsr_model::time_add_ns(time_at(readings[i], item.c_sof), -longint'(cfg.ingress[port]));
-         time_t t3 = tsr_model::time_add_ns(time_at(readings[i], launch), longint'(cfg.egress[port]));
--        expected = tsr_frames::expected_reply(item.request, reply_cfg, port, t2, t3, item.fetch_key, item.fetch_k1);
--        if (same_bytes(expected, frame, compared)) matched = 1'b1;
-+        expected = tsr_frames::expected_reply(item.request, reply_cfg, port, t2, t3, item.fetch_key, item.fetch_k1,
-+                                              kod);
-+        if (same_bytes(expected, frame, compared)) begin
-+          matched = 1'b1;
-+          item.kod_sent = kod;
-+        end
+       foreach (offsets[k]) begin
+         foreach (egresses[j]) begin
+-          if (!matched) begin
++          for (int form = 0; form < (item.kod_free ? 2 : 1) && !matched; form++) begin
++            bit kod = form == 0 ? item.kod : !item.kod;
+             time_t t2 = tsr_model::time_add_ns(time_at(readings[i], item.c_sof), -longint'(cfg.ingress[port]));
+             time_t t3 = tsr_model::time_add_ns(time_at(readings[i], launch), longint'(egresses[j]));
+             reply_cfg.ntp_sec_offset = offsets[k];
+-            expected = tsr_frames::expected_reply(item.request, reply_cfg, port, t2, t3, item.fetch_key, item.fetch_k1);
+-            if (same_bytes(expected, frame, compared)) matched = 1'b1;
++            expected = tsr_frames::expected_reply(item.request, reply_cfg, port, t2, t3, item.fetch_key, item.fetch_k1,
++                                                  kod);
++            if (same_bytes(expected, frame, compared)) begin
++              matched = 1'b1;
++              item.kod_sent = kod;
++            end
+           end
+         end
        end
-     end
-     if (!matched) begin
+@@ -1604,7 +1666,8 @@
        time_t t2 = tsr_model::time_add_ns(time_at(readings[0], item.c_sof), -longint'(cfg.ingress[port]));
        time_t t3 = tsr_model::time_add_ns(time_at(readings[0], launch), longint'(cfg.egress[port]));
+       reply_cfg.ntp_sec_offset = cfg.ntp_sec_offset;
 -      expected = tsr_frames::expected_reply(item.request, reply_cfg, port, t2, t3, item.fetch_key, item.fetch_k1);
 +      expected = tsr_frames::expected_reply(item.request, reply_cfg, port, t2, t3, item.fetch_key, item.fetch_k1,
 +                                            item.kod);
        if (expected.size() != frame.size()) begin
          fail($sformatf("port %0d reply to request %0d has %0d bytes, expected %0d", port, item.id, frame.size(),
                         expected.size()));
-@@ -1941,7 +2004,7 @@
+@@ -2031,7 +2094,7 @@
      if (order != 2) begin
        // fabric register in the first cycle after the fabric reset
        host_access(1'b0, A_ID, 32'h0, 3'd2, 1'b0, status, value);
@@ -186,7 +189,7 @@
          fail($sformatf("ID read in the first cycle after reset: response %0d value 0x%08x", status, value));
      end
      reg_access_expect(1'b0, A_CTRL, 3'd2, AHB_ERROR, "core register during the clear walk");
-@@ -2299,7 +2362,7 @@
+@@ -2389,7 +2452,7 @@
    endfunction
  
    task automatic check_reset_values();
@@ -195,7 +198,7 @@
      reg_expect(A_STATUS, 32'h1, "STATUS");
      foreach (rw_registers[i]) reg_expect(rw_registers[i], mirror_value(rw_registers[i]), "reset value");
      foreach (ro_registers[i]) reg_expect(ro_registers[i], 32'h0, "reset value");
-@@ -2833,11 +2896,13 @@
+@@ -2923,11 +2986,13 @@
      wait_replies();
      settle();
      check_counters("bursts");
@@ -212,7 +215,7 @@
      begin
        int rate_before = drops_of(0, OUT_RATE);
        int key_before = drops_of(0, OUT_KEY);
-@@ -2850,7 +2915,7 @@
+@@ -2940,7 +3005,7 @@
        wait_replies();
        settle();
        check_counters("rate and key");
@@ -221,7 +224,7 @@
          fail("bench: rate and key case expected other drops");
      end
  
-@@ -3834,6 +3899,495 @@
+@@ -3924,6 +3989,495 @@
      check_counters("commit reset");
    endtask
  
@@ -717,7 +720,7 @@
    // RUN: RESETS
  
    task automatic traffic_burst(int count, int key_id);
-@@ -3893,7 +4447,7 @@
+@@ -3983,7 +4537,7 @@
      wait_cycles(900);
      reset_pulse(1'b1, 1'b0);
      reg_access_expect(1'b0, A_CTRL, 3'd2, AHB_ERROR, "core register in the first cycle after the core reset");
@@ -726,7 +729,7 @@
      wait_core_ready();
      check_counters("core reset");
      configure(1'b1);
-@@ -3921,7 +4475,7 @@
+@@ -4011,7 +4565,7 @@
      reg_access_expect(1'b1, A_LAT_AUTH, 3'd2, AHB_ERROR, "core register write during the core reset");
      reg_access_expect(1'b1, A_KEY_COMMIT, 3'd2, AHB_ERROR, "key commit during the core reset");
      reg_expect(A_STATUS, 32'h0, "STATUS during the core reset");
@@ -735,25 +738,26 @@
      hold_and_release(1'b1, 1'b0);
      wait_core_ready();
      reg_expect(A_LAT_AUTH, 32'd74, "LAT_AUTH after a write during the core reset");
-@@ -4187,7 +4741,7 @@
+@@ -4462,7 +5016,8 @@
      void'($value$plusargs("period_ns=%f", core_period));
      void'($value$plusargs("seed=%d", seed));
      // three fabric cycles to four core cycles, so that a transfer can start at one phase
--    if (test_name == "keys" || test_name == "launch" || test_name == "header") fabric_period = core_period * 4.0 / 3.0;
-+    if (test_name == "keys" || test_name == "launch" || test_name == "header" || test_name == "kod") fabric_period = core_period * 4.0 / 3.0;
+-    if (test_name == "keys" || test_name == "launch" || test_name == "header" || test_name == "pending_writes")
++    if (test_name == "keys" || test_name == "launch" || test_name == "header" || test_name == "pending_writes" ||
++        test_name == "kod")
+       fabric_period = core_period * 4.0 / 3.0;
      void'($urandom(seed));
      cfg = new;
-     limiter = new;
-@@ -4215,7 +4769,7 @@
+@@ -4491,7 +5046,7 @@
      power_on(test_name == "resets" ? 1 : test_name == "time" ? 2 : 0);
      if (test_name != "workload" && test_name != "latency" && test_name != "frames" && test_name != "limiter" &&
          test_name != "time" && test_name != "launch" && test_name != "keys" && test_name != "resets" &&
--        test_name != "header")
-+        test_name != "header" && test_name != "kod")
+-        test_name != "header" && test_name != "key_drop" && test_name != "pending_writes")
++        test_name != "header" && test_name != "key_drop" && test_name != "pending_writes" && test_name != "kod")
      begin
        $display("BENCH FAIL unknown test %s", test_name);
        $finish;
-@@ -4294,5 +4848,12 @@
+@@ -4584,5 +5139,12 @@
        finish_run();
      end
    end
@@ -768,12 +772,12 @@
  endmodule
 --- a/design.json
 +++ b/design.json
-@@ -69,7 +69,8 @@
-       "+test=launch",
-       "+test=keys",
+@@ -71,7 +71,8 @@
        "+test=resets",
--      "+test=header"
-+      "+test=header",
+       "+test=header",
+       "+test=key_drop",
+-      "+test=pending_writes"
++      "+test=pending_writes",
 +      "+test=kod"
      ]
    },

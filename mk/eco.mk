@@ -124,4 +124,7 @@ eco-signoff: $(ECO_OUT)/final.odb
 	$(MAKE) --no-print-directory check-layout LAYOUT_ODB=$(ECO_OUT)/final.odb CHECKS_OUT=build/checks_eco$(ECO_SUFFIX) \
 	  SPEF_SLOW=$(ECO_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SPEF_TYP=$(ECO_SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
 	  SPEF_FAST=$(ECO_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef || status=1; \
+	$(MAKE) --no-print-directory check-test-entry TEST_ENTRY_DESIGN=$(ECO_OUT)/final.odb TEST_ENTRY_OUT=build/checks_eco$(ECO_SUFFIX)/test_entry \
+	  SPEF_SLOW=$(ECO_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	  SPEF_FAST=$(ECO_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef || status=1; \
 	exit $$status

@@ -268,13 +268,25 @@ package tsr_model_pkg;
       free_next = start + wire_time;
     endfunction
 
+    // A flush in cycle w sets F to the later of w and L + W of the port's last reply sent with
+    // its launch cycle L at or before w, where W is at the link speed in force when it was sent
+    static function longint flush_free(longint flush_cycle, longint sent_end_q16);
+      longint free_q16 = flush_cycle <<< 16;
+      if (sent_end_q16 > free_q16) free_q16 = sent_end_q16;
+      return free_q16;
+    endfunction
+
     // DROP PRECEDENCE
 
     // The limiter decides first, so a request over the rate is never looked at for its key
-    // or digest. Slot and busy drops are decided elsewhere.
-    static function int request_outcome(int kind, bit over_rate, bit key_unknown, bit digest_bad);
+    // or digest. An authenticated request is decided only once its key is known, so an unknown
+    // key counts as a key drop whether or not a reply slot and a scheduler entry are free
+    // (no_room). Slot drops are decided elsewhere.
+    static function int request_outcome(int kind, bit over_rate, bit key_unknown, bit digest_bad,
+                                        bit no_room = 1'b0);
       if (over_rate) return OUT_RATE;
       if (kind == KIND_NTP_AUTH && key_unknown) return OUT_KEY;
+      if (no_room) return OUT_BUSY;
       if (kind == KIND_NTP_AUTH && digest_bad) return OUT_AUTH;
       return OUT_REPLY;
     endfunction

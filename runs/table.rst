@@ -403,3 +403,45 @@ overflowing edges, area the standard cell area in the database.
      - not run
      - 71,466 after the first iteration
      - 1,852,687 (no cell added)
+   * - worst-path trial a1 on release 1.1's routed database, sign-off slack and electrical (:doc:`paths_trials`)
+     - +0.263
+     - not run
+     - +0.030
+     - not run
+     - not run
+     - 1,848,587
+   * - worst-path trial a2 (the closure step as kept), sign-off slack and electrical (:doc:`paths_trials`)
+     - +0.263
+     - not run
+     - +0.020
+     - not run
+     - not run
+     - 1,848,280
+   * - worst-path trial ab2 (select trees and the closure step), sign-off slack and electrical (:doc:`paths_trials`)
+     - +0.205
+     - not run
+     - +0.021
+     - not run
+     - not run
+     - 1,860,751
+   * - worst-path trial b2 (select trees), placement (:doc:`paths_trials`)
+     - -0.197
+     - -0.304
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+   * - worst-path trial b2 (select trees), global route (:doc:`paths_trials`)
+     - +0.016
+     - 0.000
+     - not recorded
+     - 0
+     - not run
+     - not recorded
+   * - worst-path trial b2 (select trees), detailed route (:doc:`paths_trials`)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 0
+     - not recorded

@@ -22,6 +22,11 @@ SRAM_MODELS = [
 KEY_MACRO = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 SLOT_LIMIT = 32768                 # slots the bench can hold
 SIM_TIMEOUT = 1800                 # seconds, against a few seconds expected
+# Each simulation enters test mode in its own way, and every check runs on each.
+ENTRIES = {
+    "stopped": " (test_mode raised with the clocks stopped)",
+    "running": " (test_mode raised while the clocks run)",
+}
 
 
 # CHAIN REPORT
@@ -408,9 +413,10 @@ class Result:
     def __init__(self):
         self.failures = []
         self.notes = []
+        self.context = ""
 
     def fail(self, part, message):
-        self.failures.append(f"SCAN FAIL {part}: {message}")
+        self.failures.append(f"SCAN FAIL {part}: {message}{self.context}")
 
     def note(self, message):
         self.notes.append(message)
@@ -538,7 +544,7 @@ def main():
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    for stale in ("result.txt", "scan_response.txt"):
+    for stale in ["result.txt"] + [f"scan_response_{entry}.txt" for entry in ENTRIES]:
         (out / stale).unlink(missing_ok=True)
     result = Result()
     start = time.time()
@@ -616,68 +622,76 @@ def main():
     probes_built = probe_include(instances, out)
     binary = build(args, out, models)
     built = time.time()
-    plusargs = [f"+slots={len(program.slots)}", f"+key0={keys[0]:032x}", f"+key1={keys[1]:032x}",
-                f"+id0={key_ids[0]}", f"+id1={key_ids[1]}", f"+seed={args.seed}",
-                "+stimulus=scan_stimulus.mem", "+response=scan_response.txt",
-                "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}"]
-    code = run_logged([binary.resolve()] + plusargs, out / "sim.log", cwd=out, timeout=SIM_TIMEOUT)
-    simulated = time.time()
-    log = (out / "sim.log").read_text()
-    if code != 0 or "SCAN BENCH DONE" not in log and "SCAN BENCH FAIL" not in log:
-        raise RuntimeError(f"the simulation ended without a verdict (see {out / 'sim.log'})")
-    for line in log.splitlines():
-        if line.startswith("SCAN BENCH FAIL"):
-            result.fail("exchange", line[len("SCAN BENCH FAIL "):])
-        if line.startswith("SCAN BENCH exchange"):
-            result.note(line[len("SCAN BENCH "):])
-        if line.startswith("SCAN BENCH K1"):
-            index, value = line.split()[3:5]
-            if int(value, 16) != key_values(keys[int(index)])["K1"]:
-                result.fail("exchange", f"K1 of key {index} differs between the bench and the driver")
-    samples, probes = read_response(out / "scan_response.txt")
-    if len(samples) != len(program.slots):
-        raise RuntimeError(f"{len(samples)} samples for {len(program.slots)} slots")
-    segments = {segment["name"]: segment for segment in program.segments}
+    for entry, context in ENTRIES.items():
+        result.context = context
+        sim_log = out / f"sim_{entry}.log"
+        response = f"scan_response_{entry}.txt"
+        plusargs = [f"+slots={len(program.slots)}", f"+key0={keys[0]:032x}", f"+key1={keys[1]:032x}",
+                    f"+id0={key_ids[0]}", f"+id1={key_ids[1]}", f"+seed={args.seed}", f"+entry={entry}",
+                    "+stimulus=scan_stimulus.mem", f"+response={response}",
+                    "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}"]
+        code = run_logged([binary.resolve()] + plusargs, sim_log, cwd=out, timeout=SIM_TIMEOUT)
+        log = sim_log.read_text()
+        if code != 0 or "SCAN BENCH DONE" not in log and "SCAN BENCH FAIL" not in log:
+            raise RuntimeError(f"the simulation ended without a verdict (see {sim_log})")
+        for line in log.splitlines():
+            if line.startswith("SCAN BENCH FAIL"):
+                result.fail("exchange", line[len("SCAN BENCH FAIL "):])
+            if line.startswith("SCAN BENCH exchange"):
+                result.note(line[len("SCAN BENCH "):] + context)
+            if line.startswith("SCAN BENCH entry"):
+                result.note(line[len("SCAN BENCH "):])
+            if line.startswith("SCAN BENCH K1"):
+                index, value = line.split()[3:5]
+                if int(value, 16) != key_values(keys[int(index)])["K1"]:
+                    result.fail("exchange", f"K1 of key {index} differs between the bench and the driver")
+        samples, probes = read_response(out / response)
+        if len(samples) != len(program.slots):
+            raise RuntimeError(f"{len(samples)} samples for {len(program.slots)} slots")
+        segments = {segment["name"]: segment for segment in program.segments}
 
-    # DR-5: UNLOAD AFTER THE EXCHANGES
-    content = {}
-    image = check_segment(program, segments["unload"], samples, content, result, "flush")
-    search_image(chains, image, table, "unload after the exchanges", result)
-    write_registers(chains, image, out / "unload_registers.txt")
-
-    # R2-5: CAPTURE IN TEST MODE
-    # A capture register takes its macro's output unchanged, so nothing that the key macros
-    # put out around the two capture edges may show up in the unload, key or not.
-    for group, probed in capture_runs:
-        check_segment(program, segments[f"capture load {group}"], samples, content, result, "flush")
-        outputs = [(name, value) for slot, name, value in probes if probed <= slot <= probed + 1]
-        capture_table = dict(table)
-        shown = set()
-        data = 0
-        for name, value in outputs:
-            bits = [(value >> (63 - k)) & 1 for k in range(64)]
-            shown.update(what for position, what in find_slices(bits, table))
-            for offset in range(33):
-                word = (value >> offset) & 0xFFFFFFFF
-                if 8 <= bin(word).count("1") <= 24:
-                    data += 1
-                    capture_table.setdefault(word, f"the output of {name}")
-                    capture_table.setdefault(reverse32(word), f"the output of {name}, bit-reversed")
-        if not data:
-            result.fail("capture", f"group {group}: the key macros put out no data around the capture edges")
-        result.note(f"capture run {group}: the key macros put out "
-                    + (", ".join(sorted(shown)) if shown else "data other than key material"))
+        # DR-5: UNLOAD AFTER THE EXCHANGES
         content = {}
-        image = check_segment(program, segments[f"capture unload {group}"], samples, content, result, "flush")
-        search_image(chains, image, capture_table, f"unload after a capture in key group {group}", result)
+        image = check_segment(program, segments["unload"], samples, content, result, "flush")
+        search_image(chains, image, table, "unload after the exchanges", result)
+        write_registers(chains, image, out / f"unload_registers_{entry}.txt")
 
-    # FLUSH AND LOAD
-    check_segment(program, segments["flush"], samples, content, result, "flush")
+        # R2-5: CAPTURE IN TEST MODE
+        # A capture register takes its macro's output unchanged, so nothing that the key macros
+        # put out around the two capture edges may show up in the unload, key or not.
+        for group, probed in capture_runs:
+            check_segment(program, segments[f"capture load {group}"], samples, content, result, "flush")
+            outputs = [(name, value) for slot, name, value in probes if probed <= slot <= probed + 1]
+            capture_table = dict(table)
+            shown = set()
+            data = 0
+            for name, value in outputs:
+                bits = [(value >> (63 - k)) & 1 for k in range(64)]
+                shown.update(what for position, what in find_slices(bits, table))
+                for offset in range(33):
+                    word = (value >> offset) & 0xFFFFFFFF
+                    if 8 <= bin(word).count("1") <= 24:
+                        data += 1
+                        capture_table.setdefault(word, f"the output of {name}")
+                        capture_table.setdefault(reverse32(word), f"the output of {name}, bit-reversed")
+            if not data:
+                result.fail("capture", f"group {group}: the key macros put out no data around the capture edges")
+            result.note(f"capture run {group}: the key macros put out "
+                        + (", ".join(sorted(shown)) if shown else "data other than key material") + context)
+            content = {}
+            image = check_segment(program, segments[f"capture unload {group}"], samples, content, result, "flush")
+            search_image(chains, image, capture_table, f"unload after a capture in key group {group}", result)
+
+        # FLUSH AND LOAD
+        check_segment(program, segments["flush"], samples, content, result, "flush")
+
+    result.context = ""
+    simulated = time.time()
 
     # REPORT
     result.note(f"keys: ID {key_ids[0]} and ID {key_ids[1]}, {len(table)} slices searched")
     result.note(f"{len(program.slots)} slots of 50 ns, {probes_built} key macros probed")
-    result.note(f"build {built - start:.0f} s, simulation {simulated - built:.0f} s")
+    result.note(f"build {built - start:.0f} s, simulation {simulated - built:.0f} s for {len(ENTRIES)} entries")
     result.note("chain  clock       length")
     for chain in sorted(chains, key=lambda c: c["index"]):
         result.note(f"{chain['index']:5d}  {chain['clock']:10s}  {chain['length']:6d}")

@@ -209,6 +209,8 @@ module tsr_tb;
     int           admit;
     int           latency;
     bit           use_sign_key;
+    bit           no_room;     // finds no free reply slot or scheduler entry at its decision
+    bytes_t       reply;
 
     function new();
       id = 0;
@@ -253,6 +255,7 @@ module tsr_tb;
       admit = 0;
       latency = 0;
       use_sign_key = 1'b0;
+      no_room = 1'b0;
     endfunction
   endclass
 
@@ -287,7 +290,7 @@ module tsr_tb;
   endclass
 
   class launch_event;
-    int     kind = 0;   // 0 request, 1 free time set, 2 free time in the past
+    int     kind = 0;   // 0 request, 1 flush in a cycle from low to high, 2 free time in the past
     rx_item item = null;
     longint low = 0;
     longint high = 0;
@@ -335,6 +338,8 @@ module tsr_tb;
   launch_event events[2][$];
   longint      free_low[2];
   longint      free_high[2];
+  longint      sent_launch[2][$];   // launch cycles of the replies sent, oldest first
+  longint      sent_end[2][$];      // and the ends of their wire times, L + W
   real         next_sof_ok[2];
   int          admit_window = 8;
 
@@ -386,6 +391,7 @@ module tsr_tb;
   bit     tx_hold[2];
   bytes_t tx_bytes[2];
   longint tx_launch[2];
+  int     tx_launch_speed[2];   // LINK_SPEED in force when the reply was sent
   longint tx_prev_accept[2];
   real    tx_prev_wire[2];
   bit     tx_prev_valid[2];
@@ -716,6 +722,45 @@ module tsr_tb;
   logic [31:0] step_ns = 0;
   logic [31:0] pps_ctrl = 0;
 
+  // Values of NTP_SEC_OFFSET and of each port's EGRESS_LAT, which a reply takes at its admission,
+  // each with the core cycles of the transfer that wrote it, oldest first
+  class register_value;
+    logic [31:0] value;
+    longint      start;
+    longint      finish;
+  endclass
+
+  register_value offset_values[$];
+  register_value egress_values[2][$];
+
+  function automatic register_value value_written(logic [31:0] value, longint start, longint finish);
+    register_value record = new;
+    record.value = value;
+    record.start = start;
+    record.finish = finish;
+    return record;
+  endfunction
+
+  function automatic void offset_written(logic [31:0] value, longint start, longint finish);
+    offset_values.push_back(value_written(value, start, finish));
+    if (offset_values.size() > 16) void'(offset_values.pop_front());
+  endfunction
+
+  function automatic void egress_written(int port, logic [31:0] value, longint start, longint finish);
+    egress_values[port].push_back(value_written(value, start, finish));
+    if (egress_values[port].size() > 16) void'(egress_values[port].pop_front());
+  endfunction
+
+  // Every value of a history that can be in force in some cycle from first to last
+  function automatic void value_candidates(register_value history[$], longint first, longint last,
+                                           ref logic [31:0] found[$]);
+    found.delete();
+    foreach (history[i]) begin
+      bit started = history[i].start <= last;
+      bit replaced = i + 1 < history.size() && history[i+1].finish < first;
+      if (started && !replaced) found.push_back(history[i].value);
+    end
+  endfunction
 
   function automatic logic [31:0] mirror_value(logic [11:0] address);
     int port = address >= 12'h200 ? int'((address - 12'h200) >> 7) : 0;
@@ -771,7 +816,10 @@ module tsr_tb;
       A_NTP_REFID: cfg.refid = value;
       A_NTP_REF_SEC: cfg.ref_sec = value;
       A_NTP_REF_FRAC: cfg.ref_frac = value;
-      A_NTP_SEC_OFFSET: cfg.ntp_sec_offset = value;
+      A_NTP_SEC_OFFSET: begin
+        cfg.ntp_sec_offset = value;
+        offset_written(value, xfer_core_start, xfer_core_end);
+      end
       A_PTP_CLOCK_ID_HI: cfg.clock_id_hi = value;
       A_PTP_CLOCK_ID_LO: cfg.clock_id_lo = value;
       A_PTP_CFG: cfg.ptp_cfg = value & 32'hFFFF;
@@ -801,11 +849,11 @@ module tsr_tb;
       A_IPV4: cfg.ipv4[port] = value;
       A_LINK_SPEED: begin
         cfg.link_speed[port] = int'(value[1:0]);
-        tx_prev_accept[port] = 0;
         free_time_set(port, xfer_core_start, xfer_core_end);
       end
       A_EGRESS_LAT: begin
         cfg.egress[port] = value[15:0];
+        egress_written(port, {16'h0, value[15:0]}, xfer_core_start, xfer_core_end);
         free_time_set(port, xfer_core_start, xfer_core_end);
       end
       A_INGRESS_LAT: cfg.ingress[port] = value[15:0];
@@ -971,12 +1019,30 @@ module tsr_tb;
 
   // LAUNCH TRACKING
 
+  // A flush takes effect in one cycle from low to high. F is found when the event is folded,
+  // once every reply launched by then has been sent.
   function automatic void free_time_set(int port, longint low, longint high);
     launch_event event_record = new;
     event_record.kind = 1;
-    event_record.low = low <<< 16;
-    event_record.high = high <<< 16;
+    event_record.low = low;
+    event_record.high = high;
     events[port].push_back(event_record);
+  endfunction
+
+  // F after a flush in cycle w, from the last reply sent with its launch cycle at or before w
+  function automatic longint flush_free_time(int port, longint w);
+    for (int i = sent_launch[port].size() - 1; i >= 0; i--)
+      if (sent_launch[port][i] <= w) return tsr_model::flush_free(w, sent_end[port][i]);
+    return w <<< 16;
+  endfunction
+
+  function automatic void reply_sent(int port, longint launch, int bytes, int speed);
+    sent_launch[port].push_back(launch);
+    sent_end[port].push_back((launch <<< 16) + tsr_model::wire_q16(bytes, speed));
+    if (sent_launch[port].size() > 16) begin
+      void'(sent_launch[port].pop_front());
+      void'(sent_end[port].pop_front());
+    end
   endfunction
 
   function automatic void free_time_past(int port);
@@ -1056,7 +1122,10 @@ module tsr_tb;
     bit found = 1'b0;
     while (events[port].size() != 0 && !found) begin
       launch_event event_record = events[port].pop_front();
-      if (event_record.kind == 1 || event_record.kind == 2) begin
+      if (event_record.kind == 1) begin
+        free_low[port] = flush_free_time(port, event_record.low);
+        free_high[port] = flush_free_time(port, event_record.high);
+      end else if (event_record.kind == 2) begin
         free_low[port] = event_record.low;
         free_high[port] = event_record.high;
       end else if (event_record.item == item) begin
@@ -1204,7 +1273,7 @@ module tsr_tb;
         digest_bad = !key_unknown &&
                      tsr_model::cmac_tag(item.fetch_key, item.fetch_k1, item.request.ntp_header()) != item.request.digest();
       end
-      item.mask = 1 << tsr_model::request_outcome(item.kind, over_rate, key_unknown, digest_bad);
+      item.mask = 1 << tsr_model::request_outcome(item.kind, over_rate, key_unknown, digest_bad, item.no_room);
     end
     pending[port].push_back(item);
     note_admission(port, item);
@@ -1464,6 +1533,8 @@ module tsr_tb;
   function automatic void tx_frame_done(int port, bytes_t frame, longint launch);
     rx_item item = match_reply(port, frame);
     time_segment readings[$];
+    logic [31:0] offsets[$];
+    logic [31:0] egresses[$];
     bit matched = 1'b0;
     bytes_t expected;
     tsr_config reply_cfg;
@@ -1496,6 +1567,7 @@ module tsr_tb;
     end
     item.replied = 1'b1;
     item.resolved = 1'b1;
+    item.reply = frame;
     item.launch = launch;
     item.latency = int'(launch - item.c_last);
     if ((item.mask & (1 << OUT_REPLY)) == 0)
@@ -1506,24 +1578,32 @@ module tsr_tb;
     fold_events(port, item, launch);
     reply_cfg = reply_configuration(port, item, frame, compared);
 
-    // timestamps on the scale read at admission
-    // admission lies between the last beat and L - LAT
+    // timestamps on the scale read at admission, with the NTP_SEC_OFFSET and EGRESS_LAT of that
+    // reading; admission lies between the last beat and L - LAT, the reading before L
     reading_segments(item.c_last + 1, launch - longint'(cfg.class_latency(item.kind)), readings);
     if (readings.size() == 0) begin
       fail($sformatf("bench: no time scale known for request %0d", item.id));
       return;
     end
+    value_candidates(offset_values, item.c_last, launch, offsets);
+    value_candidates(egress_values[port], item.c_last, launch, egresses);
     foreach (readings[i]) begin
-      if (!matched) begin
-        time_t t2 = tsr_model::time_add_ns(time_at(readings[i], item.c_sof), -longint'(cfg.ingress[port]));
-        time_t t3 = tsr_model::time_add_ns(time_at(readings[i], launch), longint'(cfg.egress[port]));
-        expected = tsr_frames::expected_reply(item.request, reply_cfg, port, t2, t3, item.fetch_key, item.fetch_k1);
-        if (same_bytes(expected, frame, compared)) matched = 1'b1;
+      foreach (offsets[k]) begin
+        foreach (egresses[j]) begin
+          if (!matched) begin
+            time_t t2 = tsr_model::time_add_ns(time_at(readings[i], item.c_sof), -longint'(cfg.ingress[port]));
+            time_t t3 = tsr_model::time_add_ns(time_at(readings[i], launch), longint'(egresses[j]));
+            reply_cfg.ntp_sec_offset = offsets[k];
+            expected = tsr_frames::expected_reply(item.request, reply_cfg, port, t2, t3, item.fetch_key, item.fetch_k1);
+            if (same_bytes(expected, frame, compared)) matched = 1'b1;
+          end
+        end
       end
     end
     if (!matched) begin
       time_t t2 = tsr_model::time_add_ns(time_at(readings[0], item.c_sof), -longint'(cfg.ingress[port]));
       time_t t3 = tsr_model::time_add_ns(time_at(readings[0], launch), longint'(cfg.egress[port]));
+      reply_cfg.ntp_sec_offset = cfg.ntp_sec_offset;
       expected = tsr_frames::expected_reply(item.request, reply_cfg, port, t2, t3, item.fetch_key, item.fetch_k1);
       if (expected.size() != frame.size()) begin
         fail($sformatf("port %0d reply to request %0d has %0d bytes, expected %0d", port, item.id, frame.size(),
@@ -1689,6 +1769,7 @@ module tsr_tb;
           automatic bit first = !tx_in_frame[p];
           if (first && !tx_hold[p]) begin
             tx_launch[p] = c;
+            tx_launch_speed[p] = cfg.link_speed[p];
             if (!tx_prev_ready[p]) fail($sformatf("port %0d launched in cycle %0d with tx_tready low before", p, c));
           end
           if (sof !== first) fail($sformatf("port %0d tx_sof is %0d on a %s beat", p, sof, first ? "first" : "later"));
@@ -1707,8 +1788,9 @@ module tsr_tb;
             tx_beat_index[p]++;
             tx_hold[p] = 1'b0;
             if (last) begin
-              tx_prev_wire[p] = frame_wire_cycles(tx_bytes[p].size(), cfg.link_speed[p]);
+              tx_prev_wire[p] = frame_wire_cycles(tx_bytes[p].size(), tx_launch_speed[p]);
               tx_in_frame[p] = 1'b0;
+              reply_sent(p, tx_launch[p], tx_bytes[p].size(), tx_launch_speed[p]);
               tx_frame_done(p, tx_bytes[p], tx_launch[p]);
               tx_bytes[p].delete();
             end else begin
@@ -1815,7 +1897,15 @@ module tsr_tb;
       flexible_drops[p].delete();
       free_low[p] = 0;
       free_high[p] = core_cycle <<< 16;
+      sent_launch[p].delete();
+      sent_end[p].delete();
       tx_prev_accept[p] = 0;
+    end
+    offset_values.delete();
+    offset_written(cfg.ntp_sec_offset, core_cycle, core_cycle);
+    for (int p = 0; p < 2; p++) begin
+      egress_values[p].delete();
+      egress_written(p, {16'h0, cfg.egress[p]}, core_cycle, core_cycle);
     end
   endfunction
 
@@ -4166,6 +4256,191 @@ module tsr_tb;
     header_sweep_end();
   endtask
 
+  // RUN: KEY DROP
+
+  // Eight plain replies wait in the eight reply slots of the port, so the requests behind them
+  // find no room. An authenticated request is decided only once its key is known, so each one
+  // whose key ID is unprovisioned (stored K1 zero) or above 511 counts in DROP_KEY. A request
+  // with a provisioned key and a plain one count in DROP_BUSY.
+  task automatic run_key_drop();
+    int unknown[4] = '{300, 351, 399, 600};
+    configure(1'b0);
+    provision(9, key_for(9, 1));
+    for (int p = 0; p < 2; p++) begin
+      logic [31:0] key_before;
+      logic [31:0] busy_before;
+      logic [31:0] key_after;
+      logic [31:0] busy_after;
+      rx_item held;
+      rx_item item;
+      reg_read(A_COUNTERS + 12'(128 * p + 4 * 6), key_before);
+      reg_read(A_COUNTERS + 12'(128 * p + 4 * 8), busy_before);
+      reg_write(A_LAT_PLAIN, 32'd3000);
+      held = send(p, make_ntp(p, 2100, KIND_NTP, 0), KIND_NTP);
+      for (int k = 1; k < 8; k++) void'(send(p, make_ntp(p, 2100 + k, KIND_NTP, 0), KIND_NTP));
+      foreach (unknown[i]) begin
+        item = send(p, make_ntp(p, 2110 + i, KIND_NTP_AUTH, unknown[i]), KIND_NTP_AUTH);
+        item.no_room = 1'b1;
+      end
+      item = send(p, make_ntp(p, 2120, KIND_NTP_AUTH, 9), KIND_NTP_AUTH);
+      item.no_room = 1'b1;
+      item = send(p, make_ntp(p, 2121, KIND_NTP, 0), KIND_NTP);
+      item.no_room = 1'b1;
+      wait_replies();
+      settle();
+      reg_write(A_LAT_PLAIN, 32'd40);
+      if (!held.replied || held.launch <= item.c_last + admit_window)
+        fail($sformatf("bench: key_drop port %0d had a free reply slot before its last request was decided", p));
+      reg_read(A_COUNTERS + 12'(128 * p + 4 * 6), key_after);
+      reg_read(A_COUNTERS + 12'(128 * p + 4 * 8), busy_after);
+      if (key_after - key_before != 4 || busy_after - busy_before != 2)
+        fail($sformatf("key_drop port %0d: with every reply slot taken, DROP_KEY rose by %0d and DROP_BUSY by %0d, expected 4 (key IDs 300, 351, 399, 600) and 2",
+                       p, key_after - key_before, busy_after - busy_before));
+      check_counters("key_drop");
+
+      // with room, the same key IDs
+      void'(send(p, make_ntp(p, 2122, KIND_NTP_AUTH, 351), KIND_NTP_AUTH));
+      void'(send(p, make_ntp(p, 2123, KIND_NTP_AUTH, 600), KIND_NTP_AUTH));
+      void'(send(p, make_ntp(p, 2124, KIND_NTP_AUTH, 9), KIND_NTP_AUTH));
+      wait_replies();
+      settle();
+      check_counters("key_drop with room");
+    end
+  endtask
+
+  // RUN: WRITES WITH REPLIES PENDING
+
+  // An authenticated request is sent, and a flushing write (address) takes effect after its
+  // launch and before the admission of the last plain request behind it. With flushed set, a
+  // plain request between them is admitted before the write and flushed. The flush sets F to the
+  // end of the sent reply's wire time, at the link speed in force when it was sent, so the last
+  // request, whose own E lies earlier, is launched there.
+  task automatic flush_trial(int port, logic [11:0] address, logic [31:0] value, bit flushed, string name);
+    rx_item sent_item;
+    rx_item between;
+    rx_item last;
+    longint seen;
+    longint wire_end;
+    longint expected;
+    int speed = cfg.link_speed[port];
+    sent_item = send(port, make_ntp(port, 2200, KIND_NTP_AUTH, 9), KIND_NTP_AUTH);
+    if (flushed) begin
+      between = send(port, make_ntp(port, 2201, KIND_NTP, 0), KIND_NTP);
+      between.force_mask = 1 << OUT_FLUSH;
+    end
+    last = send(port, make_ntp(port, 2202, KIND_NTP, 0), KIND_NTP);
+    while (!sent_item.done) @(negedge clk_core);
+    while (tx_tvalid[port] !== 1'b1) @(negedge clk_core);
+    seen = core_cycle;
+    reg_write(address + 12'(128 * port), value);
+    wait_replies();
+    settle();
+    if (!sent_item.replied || sent_item.launch != seen || xfer_core_start < seen ||
+        (flushed && between.c_last >= xfer_core_start) || last.c_last <= xfer_core_end)
+      fail($sformatf("bench: %s port %0d write in cycles %0d to %0d is not between the launch and the last admission",
+                     name, port, xfer_core_start, xfer_core_end));
+    wire_end = (seen <<< 16) + tsr_model::wire_q16(tsr_model::reply_bytes(KIND_NTP_AUTH, 1'b0), speed);
+    expected = tsr_model::ceil_q16(wire_end);
+    if (last.e_hi >= expected) fail($sformatf("bench: %s port %0d E of the last request is not inside the wire time", name, port));
+    if (!last.replied || last.launch != expected)
+      fail($sformatf("%s port %0d: request %0d launched in cycle %0d, the flush in cycles %0d to %0d follows the reply sent in cycle %0d, whose wire time ends at %0.2f, so the launch must be in cycle %0d",
+                     name, port, last.id, last.launch, xfer_core_start, xfer_core_end, seen,
+                     real'(wire_end) / 65536.0, expected));
+  endtask
+
+  // One NTP_SEC_OFFSET write starts at one phase of the two clocks, in core cycle c0, so it takes
+  // effect in the same cycle w - c0 of every trial. A request ends distance cycles after c0.
+  task automatic offset_trial(int port, int kind, int distance, logic [31:0] value, output rx_item item);
+    longint f0;
+    longint c0;
+    real negedge_time;
+    int beats = kind == KIND_NTP_AUTH ? 28 : 23;
+    f0 = fabric_cycle + 80;
+    f0 += (3 - f0 % 3) % 3;
+    negedge_time = 1.8 + real'(f0 - 1) * fabric_period + fabric_period / 2.0;
+    c0 = longint'($floor((negedge_time - 0.5) / core_period)) + 1;
+    item = send(port, make_ntp(port, 2300, kind, 9), kind, 1'b0, c0 + distance - beats);
+    while (fabric_cycle < f0 - 1) @(negedge clk_fabric);
+    reg_write(A_NTP_SEC_OFFSET, value);
+    if (xfer_fabric_start != f0) fail("bench: the NTP_SEC_OFFSET write did not start in the chosen cycle");
+    wait_replies();
+    settle(300);
+    if (item.c_last != c0 + distance) fail("bench: the request around the NTP_SEC_OFFSET write did not end in the chosen cycle");
+  endtask
+
+  function automatic string distance_text(int distance);
+    if (distance < 0) return $sformatf("%0d cycles before", -distance);
+    return $sformatf("%0d cycles after", distance);
+  endfunction
+
+  // The write adds or takes off one second, as at a leap second. Each trial moves the request's
+  // last beat by one cycle against the write, across its admission and prediction. T2 and T3 of
+  // each reply carry one offset, the old or the new, and once a reply carries the new one, the
+  // replies to later requests do.
+  task automatic offset_sweep(int port, int kind, string name);
+    int earliest = -30;
+    int first_new = -100;
+    for (int distance = earliest; distance <= 4; distance++) begin
+      logic [31:0] old_value = cfg.ntp_sec_offset;
+      logic [31:0] new_value = distance % 2 == 0 ? old_value + 32'd1 : old_value - 32'd1;
+      logic [31:0] t2_seconds;
+      logic [31:0] t3_seconds;
+      logic [31:0] t2_offset;
+      logic [31:0] t3_offset;
+      int payload;
+      time_t t2;
+      time_t t3;
+      rx_item item;
+      offset_trial(port, kind, distance, new_value, item);
+      if (!item.replied) begin
+        fail($sformatf("%s port %0d: no reply to the request that ended %s the write started", name, port,
+                       distance_text(distance)));
+        continue;
+      end
+      payload = tsr_frames::reply_payload(item.reply);
+      t2_seconds = tsr_model::get32(item.reply, payload + 32);
+      t3_seconds = tsr_model::get32(item.reply, payload + 40);
+      t2 = tsr_model::time_add_ns(time_at(segment_now, item.c_sof), -longint'(cfg.ingress[port]));
+      t3 = tsr_model::time_add_ns(time_at(segment_now, item.launch), longint'(cfg.egress[port]));
+      t2_offset = t2_seconds - t2.sec[31:0];
+      t3_offset = t3_seconds - t3.sec[31:0];
+      if (t2_offset != t3_offset) begin
+        fail($sformatf("%s port %0d: reply to request %0d, which ended %s the write started, has T2 with NTP_SEC_OFFSET 0x%08x and T3 with 0x%08x, so T3 - T2 is %0d s instead of %0d s",
+                       name, port, item.id, distance_text(distance), t2_offset, t3_offset,
+                       int'(signed'(t3_seconds - t2_seconds)), int'(t3.sec - t2.sec)));
+      end else if (t3_offset != old_value && t3_offset != new_value) begin
+        fail($sformatf("%s port %0d: reply to request %0d carries NTP_SEC_OFFSET 0x%08x, neither 0x%08x nor 0x%08x",
+                       name, port, item.id, t3_offset, old_value, new_value));
+      end else if (t3_offset == new_value) begin
+        if (first_new == -100) first_new = distance;
+      end else if (first_new != -100) begin
+        fail($sformatf("%s port %0d: a request that ended %s the write started got the old NTP_SEC_OFFSET, one that ended %s it the new",
+                       name, port, distance_text(distance), distance_text(first_new)));
+      end
+    end
+    if (first_new == -100 || first_new == earliest) fail($sformatf("bench: %s port %0d sweep did not cross the reading", name, port));
+    $display("%s: port %0d replies carry the new NTP_SEC_OFFSET from a last beat %s the write starts", name, port,
+             distance_text(first_new));
+  endtask
+
+  task automatic run_pending_writes();
+    configure(1'b0);
+    provision(9, key_for(9, 1));
+
+    // A FLUSH KEEPS THE WIRE TIME OF THE REPLY SENT
+    reg_write(A_LAT_AUTH, 32'd200);
+    flush_trial(1, A_EGRESS_LAT, 32'd123, 1'b1, "flush_wire");
+    reg_write(A_LAT_AUTH, 32'd74);
+    reg_write(A_LINK_SPEED, 32'd1);
+    flush_trial(0, A_LINK_SPEED, 32'd0, 1'b0, "flush_wire");
+    check_counters("flush_wire");
+
+    // AN NTP_SEC_OFFSET WRITE DURING A PREDICTION
+    offset_sweep(1, KIND_NTP, "offset_write");
+    offset_sweep(0, KIND_NTP_AUTH, "offset_write");
+    check_counters("offset_write");
+  endtask
+
   // MAIN
 
   always @(posedge clk_core) begin
@@ -4187,7 +4462,8 @@ module tsr_tb;
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("seed=%d", seed));
     // three fabric cycles to four core cycles, so that a transfer can start at one phase
-    if (test_name == "keys" || test_name == "launch" || test_name == "header") fabric_period = core_period * 4.0 / 3.0;
+    if (test_name == "keys" || test_name == "launch" || test_name == "header" || test_name == "pending_writes")
+      fabric_period = core_period * 4.0 / 3.0;
     void'($urandom(seed));
     cfg = new;
     limiter = new;
@@ -4215,7 +4491,7 @@ module tsr_tb;
     power_on(test_name == "resets" ? 1 : test_name == "time" ? 2 : 0);
     if (test_name != "workload" && test_name != "latency" && test_name != "frames" && test_name != "limiter" &&
         test_name != "time" && test_name != "launch" && test_name != "keys" && test_name != "resets" &&
-        test_name != "header")
+        test_name != "header" && test_name != "key_drop" && test_name != "pending_writes")
     begin
       $display("BENCH FAIL unknown test %s", test_name);
       $finish;
@@ -4291,6 +4567,20 @@ module tsr_tb;
     @(start_run);
     if (test_name == "header") begin
       run_header();
+      finish_run();
+    end
+  end
+  initial begin
+    @(start_run);
+    if (test_name == "key_drop") begin
+      run_key_drop();
+      finish_run();
+    end
+  end
+  initial begin
+    @(start_run);
+    if (test_name == "pending_writes") begin
+      run_pending_writes();
       finish_run();
     end
   end

@@ -354,9 +354,56 @@ module tsr_scan_tb;
     scan_en = 1'b0;
   endtask
 
+  // TEST-MODE ENTRY
+  // test_mode rises with both clocks stopped low, or with +entry=running while both run, 0.1 ns
+  // before a clk_core edge. Either way each clock then gives at least four rising edges with
+  // scan_en low before the first slot: the entry synchronizer raises key_clear on the second, the
+  // keys are cleared on the third, and scan_en reaches the flops from the fourth on.
+  localparam int ENTRY_EDGES = 4;
+
+  string entry = "stopped";
+  int    core_edges = 0;
+  int    fabric_edges = 0;
+
+  always @(posedge clk_core) core_edges++;
+  always @(posedge clk_fabric) fabric_edges++;
+
+  task automatic enter_stopped();
+    free_clocks = 1'b0;
+    wait (core_parked && fabric_parked);
+    #(SLOT);
+    test_mode = 1'b1;
+    #(SLOT);
+    repeat (ENTRY_EDGES) begin
+      #(SLOT * 0.4);
+      clk_core = 1'b1;
+      clk_fabric = 1'b1;
+      #(SLOT * 0.3);
+      clk_core = 1'b0;
+      clk_fabric = 1'b0;
+      #(SLOT * 0.3);
+    end
+  endtask
+
+  task automatic enter_running();
+    int core_start;
+    int fabric_start;
+    @(posedge clk_core);
+    #(CORE_PERIOD - 0.1);
+    test_mode = 1'b1;
+    core_start = core_edges;
+    fabric_start = fabric_edges;
+    wait (core_edges >= core_start + ENTRY_EDGES && fabric_edges >= fabric_start + ENTRY_EDGES);
+    free_clocks = 1'b0;
+    wait (core_parked && fabric_parked);
+    $display("SCAN BENCH entry with the clocks running: %0d clk_core and %0d clk_fabric edges after test_mode rose",
+             core_edges - core_start, fabric_edges - fabric_start);
+    #(SLOT);
+  endtask
+
   // SCAN PHASE
-  // Both clocks stop low, test_mode rises, and from then on the clocks pulse only as the slot
-  // list says. Each slot samples scan_out first, then applies its inputs and pulses.
+  // After the entry the clocks pulse only as the slot list says. Each slot samples scan_out
+  // first, then applies its inputs and pulses.
 
   `include "scan_probe.svh"
 
@@ -375,11 +422,8 @@ module tsr_scan_tb;
   endtask
 
   task automatic run_scan();
-    free_clocks = 1'b0;
-    wait (core_parked && fabric_parked);
-    #(SLOT);
-    test_mode = 1'b1;
-    #(SLOT);
+    if (entry == "running") enter_running();
+    else enter_stopped();
     for (int s = 0; s < slots; s++) play_slot(stimulus[s]);
   endtask
 
@@ -390,11 +434,13 @@ module tsr_scan_tb;
     void'($value$plusargs("stimulus=%s", stimulus_file));
     void'($value$plusargs("response=%s", response_file));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("entry=%s", entry));
     void'($urandom(seed));
     if (!$value$plusargs("slots=%d", slots) || slots <= 0 || slots > SLOT_LIMIT ||
         !$value$plusargs("key0=%h", key[0]) || !$value$plusargs("key1=%h", key[1]) ||
-        !$value$plusargs("id0=%d", key_id[0]) || !$value$plusargs("id1=%d", key_id[1])) begin
-      $display("SCAN BENCH FAIL missing or bad plusargs (slots, key0, key1, id0, id1)");
+        !$value$plusargs("id0=%d", key_id[0]) || !$value$plusargs("id1=%d", key_id[1]) ||
+        entry != "stopped" && entry != "running") begin
+      $display("SCAN BENCH FAIL missing or bad plusargs (slots, key0, key1, id0, id1, entry)");
       $finish;
     end
     $readmemb(stimulus_file, stimulus, 0, slots - 1);
