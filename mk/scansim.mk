@@ -19,11 +19,12 @@ scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS)
 # Each faulty netlist must fail the check in the part that it breaks. The cases run one after
 # another, because every one builds its own simulator.
 test-scan-sim: $(SCAN_CASE_NETLIST) $(SCAN_CHAINS)
-	@for case in skip_flop key_clear capture_gate; do \
+	@for case in skip_flop key_clear capture_gate commit_entry; do \
 	  case $$case in \
 	    skip_flop) expect="SCAN FAIL flush:" ;; \
 	    key_clear) expect="SCAN FAIL leak: unload after the exchanges" ;; \
 	    capture_gate) expect="SCAN FAIL leak: unload after a capture" ;; \
+	    commit_entry) expect="SCAN FAIL leak: unload after the exchanges: .* (test_mode raised with a key commit in flight)" ;; \
 	  esac; \
 	  mkdir -p $(SCAN_SIM_OUT)/$$case; \
 	  python3 -B tests/cases/scan_bad_netlist.py $$case $(SCAN_CASE_NETLIST) $(SCAN_CHAINS) \

@@ -26,7 +26,9 @@ SIM_TIMEOUT = 1800                 # seconds, against a few seconds expected
 ENTRIES = {
     "stopped": " (test_mode raised with the clocks stopped)",
     "running": " (test_mode raised while the clocks run)",
+    "commit": " (test_mode raised with a key commit in flight)",
 }
+COMMIT_REGISTER = "u_host.kw_data"   # loaded from the staging words by a key commit
 
 
 # CHAIN REPORT
@@ -655,6 +657,13 @@ def main():
         image = check_segment(program, segments["unload"], samples, content, result, "flush")
         search_image(chains, image, table, "unload after the exchanges", result)
         write_registers(chains, image, out / f"unload_registers_{entry}.txt")
+        commit_bits = [bit for chain in chains for name, bit in zip(chain["flops"], image[chain["index"]])
+                       if register_bit(name)[0] == COMMIT_REGISTER]
+        if not commit_bits:
+            result.fail("leak", f"no flops named {COMMIT_REGISTER}, so the commit register cannot be read")
+        else:
+            result.note(f"unload after the exchanges: {COMMIT_REGISTER} holds {sum(bit == 1 for bit in commit_bits)} "
+                        f"ones in {len(commit_bits)} bits{context}")
 
         # R2-5: CAPTURE IN TEST MODE
         # A capture register takes its macro's output unchanged, so nothing that the key macros

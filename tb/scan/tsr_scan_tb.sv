@@ -355,18 +355,30 @@ module tsr_scan_tb;
   endtask
 
   // TEST-MODE ENTRY
-  // test_mode rises with both clocks stopped low, or with +entry=running while both run, 0.1 ns
-  // before a clk_core edge. Either way each clock then gives at least four rising edges with
-  // scan_en low before the first slot: the entry synchronizer raises key_clear on the second, the
-  // keys are cleared on the third, and scan_en reaches the flops from the fourth on.
+  // test_mode rises with both clocks stopped low, with +entry=running while both run, 0.1 ns
+  // before a clk_core edge, or with +entry=commit while a key commit is in flight. Each clock
+  // then gives at least four rising edges with scan_en low before the first slot: the entry
+  // synchronizer raises key_clear on the second, the keys are cleared on the third, and scan_en
+  // reaches the flops from the fourth on.
   localparam int ENTRY_EDGES = 4;
 
-  string entry = "stopped";
-  int    core_edges = 0;
-  int    fabric_edges = 0;
+  string   entry = "stopped";
+  int      core_edges = 0;
+  int      fabric_edges = 0;
+  bit      record_edges = 1'b0;
+  realtime entry_rise;
+  realtime core_after[$];    // rising edges after the rise of test_mode
+  realtime fabric_after[$];
 
-  always @(posedge clk_core) core_edges++;
-  always @(posedge clk_fabric) fabric_edges++;
+  always @(posedge clk_core) begin
+    core_edges++;
+    if (record_edges) core_after.push_back($realtime - entry_rise);
+  end
+
+  always @(posedge clk_fabric) begin
+    fabric_edges++;
+    if (record_edges) fabric_after.push_back($realtime - entry_rise);
+  end
 
   task automatic enter_stopped();
     free_clocks = 1'b0;
@@ -401,6 +413,83 @@ module tsr_scan_tb;
     #(SLOT);
   endtask
 
+  // KEY COMMIT IN FLIGHT
+  // The staging words hold key 0 and a KEY_COMMIT write is in its wait states. The bench drives
+  // both clocks itself to fix their phases. The fabric takes the address phase on its second
+  // edge and raises the commit request on its third, and test_mode rises half a fabric period
+  // before that third edge and 1 ns before a clk_core edge. The core clears the commit register
+  // on its third edge after the rise and would take the commit on its fourth, which comes before
+  // the fabric's third edge, where the staging words are cleared.
+  localparam real COMMIT_RISE      = 1.5 * FABRIC_PERIOD;  // after the first fabric edge
+  localparam real COMMIT_CORE_LEAD = 1.0;                  // from the rise to a clk_core edge
+
+  bit entry_clocks = 1'b0;
+  bit entry_core_stopped = 1'b0;
+  bit entry_fabric_stopped = 1'b0;
+
+  task automatic enter_commit();
+    int core_start;
+    int fabric_start;
+    for (int w = 0; w < 4; w++) reg_write(A_KEY_DATA + 12'(4 * w), key[0][32*w +: 32]);
+    for (int w = 0; w < 4; w++) reg_write(A_KEY_DATA + 12'(4 * (w + 4)), k1[0][32*w +: 32]);
+    free_clocks = 1'b0;
+    wait (core_parked && fabric_parked);
+    #(SLOT);
+    entry_rise = $realtime + COMMIT_RISE;
+    entry_clocks = 1'b1;
+    fork
+      begin
+        while (entry_clocks) begin
+          clk_fabric = 1'b1;
+          #(FABRIC_PERIOD / 2.0);
+          clk_fabric = 1'b0;
+          #(FABRIC_PERIOD / 2.0);
+        end
+        entry_fabric_stopped = 1'b1;
+      end
+      begin
+        #(COMMIT_RISE + COMMIT_CORE_LEAD - 2.0 * CORE_PERIOD);
+        while (entry_clocks) begin
+          clk_core = 1'b1;
+          #(CORE_PERIOD / 2.0);
+          clk_core = 1'b0;
+          #(CORE_PERIOD / 2.0);
+        end
+        entry_core_stopped = 1'b1;
+      end
+    join_none
+
+    // KEY_COMMIT write, left in its wait states
+    @(negedge clk_fabric);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = A_KEY_COMMIT;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    @(negedge clk_fabric);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = 32'(key_id[0]);
+    ahb_data_phase = 1'b1;
+
+    #(entry_rise - $realtime);
+    if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0) fail("the key commit does not hold the bus when test_mode rises");
+    test_mode = 1'b1;
+    record_edges = 1'b1;
+    core_start = core_edges;
+    fabric_start = fabric_edges;
+    wait (core_edges >= core_start + ENTRY_EDGES && fabric_edges >= fabric_start + ENTRY_EDGES);
+    entry_clocks = 1'b0;
+    wait (entry_core_stopped && entry_fabric_stopped);
+    record_edges = 1'b0;
+    ahb_data_phase = 1'b0;
+    if (!(core_after[0] < fabric_after[0] && fabric_after[0] < core_after[1] && core_after[3] < fabric_after[2]))
+      fail("the clock phases of the commit entry are not as planned");
+    $display("SCAN BENCH entry with a key commit in flight: after test_mode rose, clk_fabric rose at %.3f ns (commit request) and %.3f ns (third edge), clk_core at %.3f, %.3f, %.3f and %.3f ns",
+             fabric_after[0], fabric_after[2], core_after[0], core_after[1], core_after[2], core_after[3]);
+    #(SLOT);
+  endtask
+
   // SCAN PHASE
   // After the entry the clocks pulse only as the slot list says. Each slot samples scan_out
   // first, then applies its inputs and pulses.
@@ -423,6 +512,7 @@ module tsr_scan_tb;
 
   task automatic run_scan();
     if (entry == "running") enter_running();
+    else if (entry == "commit") enter_commit();
     else enter_stopped();
     for (int s = 0; s < slots; s++) play_slot(stimulus[s]);
   endtask
@@ -439,7 +529,7 @@ module tsr_scan_tb;
     if (!$value$plusargs("slots=%d", slots) || slots <= 0 || slots > SLOT_LIMIT ||
         !$value$plusargs("key0=%h", key[0]) || !$value$plusargs("key1=%h", key[1]) ||
         !$value$plusargs("id0=%d", key_id[0]) || !$value$plusargs("id1=%d", key_id[1]) ||
-        entry != "stopped" && entry != "running") begin
+        entry != "stopped" && entry != "running" && entry != "commit") begin
       $display("SCAN BENCH FAIL missing or bad plusargs (slots, key0, key1, id0, id1, entry)");
       $finish;
     end

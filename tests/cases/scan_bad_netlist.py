@@ -134,7 +134,103 @@ def capture_gate(text, chains):
     return add_before_end(replace_blocks(text, changes), ["wire scan_case_low;", "assign scan_case_low = 1'b0;"])
 
 
-CASES = {"skip_flop": skip_flop, "key_clear": key_clear, "capture_gate": capture_gate}
+# Nets that carry the value of a net through buffers, and through inverters as well if asked
+def copies(instances, loads, net, invert=False):
+    found = {net}
+    pending = [net]
+    while pending:
+        for name in loads.get(pending.pop(), []):
+            cell, pins = instances[name]
+            if scan_sim.PASS_CELL.match(cell) or invert and scan_sim.INVERT_CELL.match(cell):
+                output = pins.get("X", pins.get("Y", ""))
+                if output and output not in found:
+                    found.add(output)
+                    pending.append(output)
+    return found
+
+
+# The commit logic of the core reads a low level instead of the core's synchronized test mode,
+# so a commit whose request arrives after the core's key clear loads the staged words again.
+# The synchronizer is found from its flops: no scan flops, reset by test_mode, the first stage
+# loading a constant high, the second stage loading the first, and the armed flop loading the
+# second. The key clear gate reads the second stage and the armed flop and stays as it is.
+def commit_entry(text, chains):
+    instances = scan_sim.read_netlist_text(text)
+    drivers = scan_sim.net_drivers(instances)
+    loads = {}
+    for name, (cell, pins) in instances.items():
+        for pin, net in pins.items():
+            if pin not in scan_sim.OUTPUT_PINS:
+                loads.setdefault(net, []).append((name, pin))
+    cell_loads = {net: [name for name, pin in entries] for net, entries in loads.items()}
+    test_nets = copies(instances, cell_loads, "test_mode")
+
+    def clock_port(net):
+        while net in drivers and scan_sim.PASS_CELL.match(drivers[net][1]):
+            net = instances[drivers[net][0]][1].get("A", "")
+        return net
+
+    entry_flops = {name: pins for name, (cell, pins) in instances.items()
+                   if cell.startswith("sg13g2_dfrbp") and pins.get("RESET_B") in test_nets
+                   and clock_port(pins.get("CLK", "")) == "clk_core"}
+    high = {net for net, (name, cell, pin) in drivers.items() if pin == "L_HI"}
+    first = [name for name, pins in entry_flops.items() if pins.get("D") in high]
+    if len(first) != 1:
+        raise SystemExit(f"{len(first)} clk_core flops reset by test_mode load a constant high, expected one")
+    first_nets = copies(instances, cell_loads, entry_flops[first[0]]["Q"])
+    second = [name for name, pins in entry_flops.items() if pins.get("D") in first_nets]
+    if len(second) != 1:
+        raise SystemExit(f"{len(second)} flops load the entry synchronizer's first stage {first[0]}, expected one")
+    entered_nets = copies(instances, cell_loads, entry_flops[second[0]]["Q"])
+    armed = [name for name, pins in entry_flops.items() if pins.get("D") in entered_nets]
+    if len(armed) != 1:
+        raise SystemExit(f"{len(armed)} flops load the entry synchronizer's output {second[0]}, expected one")
+    armed_nets = set()
+    for pin in ("Q", "Q_N"):
+        if instances[armed[0]][1].get(pin):
+            armed_nets |= copies(instances, cell_loads, instances[armed[0]][1][pin], invert=True)
+
+    # The enable cone of the clock gates of the commit register, back to flops
+    commit_flops = {name for chain in chains for name in chain["flops"]
+                    if scan_sim.register_bit(name)[0] == scan_sim.COMMIT_REGISTER}
+    if not commit_flops:
+        raise SystemExit(f"the chain report lists no flops of {scan_sim.COMMIT_REGISTER}")
+    commit_clocks = {instances[name][1].get("CLK") for name in commit_flops if name in instances}
+    gates = [name for name, (cell, pins) in instances.items()
+             if cell.startswith("sg13g2_slgcp") and copies(instances, cell_loads, pins.get("GCLK", "")) & commit_clocks]
+    if not gates:
+        raise SystemExit("no clock gate clocks the commit register")
+    cone = set()
+    frontier = [instances[name][1]["GATE"] for name in gates]
+    while frontier:
+        net = frontier.pop()
+        if net not in drivers:
+            continue
+        name, cell, pin = drivers[net]
+        if name in cone or scan_sim.SCAN_FLOP.match(cell) or cell.startswith(("sg13g2_slgcp", "sg13g2_dfr", "RM_")):
+            continue
+        cone.add(name)
+        frontier += [wire for p, wire in instances[name][1].items() if p not in scan_sim.OUTPUT_PINS]
+
+    found = blocks(text)
+    changes = {}
+    for net in sorted(entered_nets):
+        for name, pin in loads.get(net, []):
+            cell, pins = instances[name]
+            if name in armed or scan_sim.PASS_CELL.match(cell) or set(pins.values()) & armed_nets:
+                continue
+            if name not in cone:
+                raise SystemExit(f"{name} reads the entry synchronizer's output {net} outside the commit gate's enable")
+            block = changes.get(found[name], found[name].group(0))
+            changes[found[name]] = re.sub(rf"\.{pin}\s*\([^()]*\)", f".{pin}(scan_case_low)", block)
+            print(f"{name} pin {pin} reads a low level instead of {net}")
+    if not changes:
+        raise SystemExit(f"the commit logic does not read the entry synchronizer's output {second[0]}")
+    return add_before_end(replace_blocks(text, changes), ["wire scan_case_low;", "assign scan_case_low = 1'b0;"])
+
+
+CASES = {"skip_flop": skip_flop, "key_clear": key_clear, "capture_gate": capture_gate,
+         "commit_entry": commit_entry}
 
 
 def main():
