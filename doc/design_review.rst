@@ -466,7 +466,8 @@ the offset hold, the drop order or the padding.
        the staged key into ``kw_data``, which the next unload shows.
      - No key commit starts once the core's synchronized ``test_mode`` is set. A
        ``KEY_COMMIT`` write in test mode waits until ``test_mode`` falls.
-     - ``make scan-sim`` (case with a commit in flight at entry)
+     - ``make scan-sim`` (entry with a key commit in flight); ``make test-scan-sim`` (case
+       ``commit_entry``, the netlist without the commit block, fails it)
    * - RM-2
      - minor
      - The ECO revision's *Where KoD requests meet* still stated that a flush sets F to w, so

@@ -109,6 +109,7 @@ module tsr_predict_miter (
                     & (u_original.base_sec == u_mutant.base_sec)
                     & (u_original.base_ns == u_mutant.base_ns)
                     & (u_original.base_frac == u_mutant.base_frac)
+                    & (u_original.base_offset == u_mutant.base_offset)
                     & (u_original.off_a == u_mutant.off_a)
                     & (u_original.off_b == u_mutant.off_b)
                     & (u_original.adj_a == u_mutant.adj_a)

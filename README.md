@@ -65,8 +65,8 @@ Every figure below is from the recorded run.
 
 ## RTL freeze
 
-The RTL was frozen at commit `b64c102` ("Engine: a pending key for each request slot"). Two
-changes came after it, each with the failing case that is its reason:
+The RTL was frozen at commit `b64c102` ("Engine: a pending key for each request slot"). The
+changes after it each have a failing case as their reason:
 
 - Commit `052e116` takes out register bits that synthesis removed or merged (constants,
   copies of other registers, one unread bit) and keeps two state encodings, so that the RTL
@@ -79,6 +79,24 @@ changes came after it, each with the failing case that is its reason:
   did not cover the header sent while the host rewrote the header registers) and the review
   rows HS-2 and HS-3 in doc/design_review.rst (an enable rising mid-frame left a request that
   held its slot until a core reset). It adds 716 flops (13,808 in all).
+- Commits `97341a9`, `36a9883` and `ed5e75f` mend four faults, each with a bench run or check
+  that fails before the mend and passes after it, on both revisions:
+  - An authenticated request with an unprovisioned key ID was counted in `DROP_BUSY` when no
+    reply slot was free, because the busy drop did not wait for its key. It now does, as
+    admission did (`+test=key_drop`).
+  - A flush (a `LINK_SPEED` or `EGRESS_LAT` write) set the port's free time to the current
+    cycle, so the next reply could start inside the wire time of the reply still on the
+    wire. The builder now reports each reply sent, and a flush keeps the end of the last one's
+    wire time (`+test=pending_writes`).
+  - T2 and T3 of one reply could carry two `NTP_SEC_OFFSET` values when the host wrote it
+    during the prediction. The offset is now loaded with the time reading
+    (`+test=pending_writes`).
+  - Test-mode entry cleared the key registers with a pulse from the `test_mode` pin to the first
+    clock edge, of any width and timed in no mode. `test_mode` now passes a `tsr_sync` in each
+    domain, the clear is one cycle from flops and timed in the functional mode (`make
+    check-test-entry`), and no key commit starts once the core has seen test mode (design
+    review RM-1, `make scan-sim` with a commit in flight). The integration notes ask for four
+    edges of each clock between raising `test_mode` and the first shift.
 
 The ECO revision's RTL change is a patch, eco/kod.patch, that make applies to a copy.
 
@@ -152,7 +170,8 @@ The project's own checks, each seen to fail on its bad input:
 | floorplan | `make check-floorplan`, `test-check-floorplan` | the outline frozen at RTL freeze, macros, channels, mouth density, pins, scan flops against the plan (the outline check was seen to fail on the database of the run of `57068cb`) |
 | layout | `make check-layout`, `test-checks` | utilization, ECO mouth density, pin sides and order, macro orientation, spacing and keep-outs, routing layers, clock tree, and the clock budget (mean insertion, skew, typical clock-pin slew) at the slow, typical and fast corners in both modes on extracted wires |
 | TopMetal2 | `make check-tm2`, `test-checks` | the kit's TM2.bR spacing on the GDS |
-| scan shift | `make scan-sim`, `test-scan-sim` | flushes and loads all eight chains of the netlist, and unloads them after an authenticated exchange and after captures in test mode, finding no key material (design review DR-5, R2-5) |
+| scan shift | `make scan-sim`, `test-scan-sim` | flushes and loads all eight chains of the netlist, and unloads them after an authenticated exchange and after captures in test mode, finding no key material, for three entries into test mode: with the clocks stopped, while they run, and with a key commit in flight (design review DR-5, R2-5, RM-1) |
+| test-mode entry | `make check-test-entry`, `test-check-test-entry` | every register load of both key clears is reached by a timed path from its domain's entry flops in the functional mode, with positive slack (synthesized netlist in CI; each routed revision at the slow and fast corners in `make signoff`), with a case that puts the core clear's gate on the `test_mode` pin |
 | four-state | `make xsim`, `test-xsim` | Icarus on the routed netlist from unknown state: no control output unknown after reset, and the ID register reads the revision's value (seen to fail on the ECO netlist against the base's value in the recorded make) |
 | pin order | `make check-pin-order`, `test-pin-order` | the pins of both revisions' final databases against doc/pin_order.rst, with a case that swaps two pins |
 | ECO grid | `make check-eco-grid`, `test-eco-grid` | the revision's supply shapes against the base's, with a case that moves one Metal5 strap |
@@ -188,12 +207,16 @@ sign-off and is required.
     make eco-synth   # the ECO revision's RTL: patched copy and its synthesis against the base
     make eco         # the ECO revision's layout: the change list on the base's routed database
     make eco-signoff # the ECO revision's sign-off run, grid check, scan shift, four-state run,
-                     # layout check
+                     # layout check, test-mode entry check
+    make eco eco-signoff ECO_MODE=metal
+                     # the metal-only revision on the base's spare cells, in folders of its
+                     # own, signed off by signoff/tsr_eco_metal.toml (not in make signoff)
 
 `make ci` runs `signoff run signoff/tsr.toml --only lock,design,bench,coverage,mutants`, the
 flow through global placement (which fails on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), the floorplan check and its
-failing case, and `signoff run --early` on the placed database. Build products go to build/; a
+failing case, `signoff run --early` on the placed database, and the test-mode entry check on
+the synthesized netlist with its failing case. Build products go to build/; a
 stage is redone when the content of its inputs changes. `make signoff RECORD=1` also renews
 runs/signoff.csv. The recorded `make signoff` on 12 threads took 4 hours 16 minutes in one
 invocation: the base's flow to GDS 2 hours 23 minutes (detailed routing 58 minutes), its
