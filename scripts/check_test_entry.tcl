@@ -131,6 +131,8 @@ proc fanout_cone {nets skip_constants} {
         lappend loads [get_full_name $pin]
         continue
       }
+      # An antenna diode loads the net but has no output, so it is no end of the cone
+      if {![llength [get_pins -quiet -of_objects [$pin instance] -filter "direction == output"]]} continue
       set outputs [combinational_outputs $pin]
       if {![llength $outputs]} {
         lappend strays [get_full_name $pin]
