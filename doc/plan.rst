@@ -776,7 +776,8 @@ quoted from release 1.1 come from its recorded build (the fifth routed pass).
      - ``nor2b_1`` x1. The override takes one gate for each net of the flag that reaches
        dispatch. Each flag has one such net in release 1.1, with both dispatch loads on the
        register's own output, but hold or load repair in another base can put a buffer in
-       front of one of them.
+       front of one of them. The mended RTL of the sixth pass also reads the flag through an
+       inverted net, whose override is an ``or2_1``, which the site does not hold.
    * - driver, one for each port and request slot
      - the slot's ``lim_over`` register
      - ``buf_4``
@@ -809,7 +810,10 @@ so that detailed placement legalizes them, the chains take the flops, and the cl
 routing see them. Spare gates are named ``spare_SITE_CELL_N``, their inputs are tied low
 through ``sg13g2_tielo`` cells (at most 8 pins a tie, within 20 um), their outputs are left
 open, and they are held with dont_touch so that repair neither sizes nor removes them. The flops
-are not held, since the tree builder stops on a held sink.
+are not held, since the tree builder stops on a held sink. Every spare gate, buffer and diode
+keeps one free site on each side through every legalization (placement padding, set by each
+stage as it reads the database), so that the metal-only revision can reach its pins and those
+of the cells beside it.
 
 The occupancy flops carry the revision's register names in the base already,
 ``g_port[P].u_builder.buf_over_half$_DFF_PN0_``. Each is a ``sg13g2_sdfrbp_1`` on the

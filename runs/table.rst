@@ -445,3 +445,66 @@ overflowing edges, area the standard cell area in the database.
      - 0
      - 0
      - not recorded
+   * - sixth pass, global placement (:doc:`route_sixth`)
+     - +0.068
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 1,615,297
+   * - sixth pass, placement (:doc:`route_sixth`)
+     - -0.030
+     - -0.030
+     - not run
+     - not run
+     - not run
+     - 1,671,694
+   * - sixth pass, clock tree (:doc:`route_sixth`)
+     - +0.049
+     - 0.000
+     - +0.020
+     - not run
+     - not run
+     - 1,849,293
+   * - sixth pass, global route (:doc:`route_sixth`)
+     - +0.012
+     - 0.000
+     - not recorded
+     - 0
+     - not run
+     - 1,875,088
+   * - sixth pass, detailed route (:doc:`route_sixth`)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+   * - sixth pass, closure on extracted wires, before each round (:doc:`route_sixth`)
+     - -0.191, +0.186
+     - -0.350, 0.000
+     - -0.048, +0.030
+     - not run
+     - not run
+     - not recorded
+   * - sixth pass, sign-off of the base (:doc:`route_sixth`)
+     - +0.606
+     - 0.000
+     - +0.029
+     - 0
+     - 0
+     - 1,877,146
+   * - sixth pass, all-layer ECO revision, sign-off (:doc:`route_sixth`)
+     - +0.613
+     - 0.000
+     - +0.031
+     - not run
+     - 0
+     - 1,880,254
+   * - sixth pass, metal-only ECO revision, stopped at binding (:doc:`route_sixth`)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

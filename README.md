@@ -16,51 +16,54 @@ the center, MAC pins on the north edge and host pins on the south edge.
 
 ## Targets and results
 
-Both revisions are signed off in the recorded run, one `make signoff THREADS=12 RECORD=1` on a
-fresh clone of commit `4b54c26` with an empty build folder (runs/route_fifth.rst,
-runs/signoff.csv): **SIGNOFF PASS tsr** (29 checks passed, none failed or pending) and
-**SIGNOFF PASS tsr_eco** (30 checks passed), and every project check passes, the layout check's
-clock budget at every corner included. signoff/pending is empty.
+Both revisions are signed off in the recorded run of this pass (*Sixth routed pass* in runs/,
+and runs/signoff.csv): the flow of a fresh clone of commit `ed5e75f` with an empty build
+folder, then `make signoff THREADS=8 RECORD=1` in that clone at commit `22ae758` (brought to
+`86992c9` during the revision's sign-off run), whose changes touch no flow input, so the stages were
+reused by their content stamps. **SIGNOFF PASS
+tsr** (28 checks passed) and **SIGNOFF PASS tsr_eco** (29 checks passed). Every project check
+passes on both revisions; the test-mode entry check on the base failed in the make on antenna
+diodes, which it counted as ends of the clear's cone, and passed on the same database once
+commit `86992c9` mended that (the revision's ran with the mend). signoff/pending lists the
+metal-only revision, which is not built.
 
-The ECO revision answers over-limit NTP clients with a RATE kiss-of-death (signed for
-authenticated clients). Its change list (flow/tsr/eco.tcl), applied to the base's routed
-database, added 253 instances by sign-off's count (254 with one antenna diode from the flow's
-antenna repair) and moved none (flags 42, decision 8, header overrides 172, identity 7, buffers
-24), against at most 300; `equiv` and `rtl` pass against the patched RTL and its synthesis, and
-`frozen` finds no change to placement, clock tree, ports, pins, pin order, outline or TopMetal1
-beyond the two new flops. Its grid check, scan shift, four-state simulation and layout check
-pass.
+The shipped revisions are the base and the all-layer ECO revision of this run (RTL and flow
+of commit `ed5e75f`, which later commits leave unchanged). The ECO revision answers over-limit NTP clients with a
+RATE kiss-of-death (signed for authenticated clients). Its change list (flow/tsr/eco.tcl),
+applied to the base's routed database, added 259 instances (flags 40, decision 9, header
+overrides 172, identity 7, buffers 30, and one antenna diode) and moved none, against at most
+300; it takes the base's two spare occupancy flops. Sign-off counts 258 added, without the
+diode. `equiv` and `rtl` pass against the patched RTL and its synthesis, and `frozen` finds no
+change to placement, clock tree, ports, pins, pin order, outline or TopMetal1.
 
-Release 1.1 is both revisions of this run. `signoff run --release` passes for each on its
-recorded database: **SIGNOFF PASS tsr** (30 checks, `record` included, from a clone of commit
-`f913e8b`) and **SIGNOFF PASS tsr_eco** (31 checks, in the recorded clone at commit
-`0fbd42f`). Release 1.0 (commit `c2df518`) was the previous pass's run.
+Release 1.1 (commit `4b54c26`, recorded in *Fifth routed pass*) and release 1.0 (commit
+`c2df518`) were the earlier passes' runs; release 1.1's RTL has the four faults mended below.
 
 Every figure below is from the recorded run.
 
 | target | specification | base | ECO revision | run |
 |---|---|---|---|---|
-| core clock, setup | 7.518 ns, slow corner, 5% OCV | +0.111 ns (slow), +2.280 (typical), +3.127 (fast) | +0.101 ns (slow), +2.283 (typical), +3.128 (fast) | sign-off `slack` |
-| core clock, hold | no violation at any corner | +0.020 ns (fast), +0.062 (typical), +0.102 (slow) | +0.020 ns (fast), +0.061 (typical), +0.100 (slow) | sign-off `slack` |
+| core clock, setup | 7.518 ns, slow corner, 5% OCV | +0.606 ns (slow), +2.269 (typical), +3.151 (fast) | +0.613 ns (slow), +2.269 (typical), +3.150 (fast) | sign-off `slack` |
+| core clock, hold | no violation at any corner | +0.029 ns (fast), +0.081 (typical), +0.135 (slow) | +0.031 ns (fast), +0.082 (typical), +0.135 (slow) | sign-off `slack` |
 | recovery and removal | met in both modes | met | met | sign-off `slack` |
-| shift mode | 20 MHz, both clocks | setup +4.138 ns (slow); hold as above | setup +4.138 ns (slow); hold as above | sign-off `slack` |
+| shift mode | 20 MHz, both clocks | setup +4.088 ns (slow); hold as above | setup +4.088 ns (slow); hold as above | sign-off `slack` |
 | fabric clock | 10.0 ns | met in both modes at every corner | met in both modes at every corner | sign-off `slack` |
-| cells | about 30,000 (estimate) | planned 66,535 logic cells (first synthesis, doc/plan.rst); measured 71,082 logic cells, 76,856 synthesized, 97,260 placed | 71,022 logic cells, 76,760 synthesized, 97,514 placed | sign-off `size`, `placement` |
+| cells | about 30,000 (estimate) | planned 66,535 logic cells (first synthesis, doc/plan.rst); measured 71,853 logic cells, 77,793 synthesized, 98,943 placed | 72,335 logic cells, 78,235 synthesized, 99,202 placed | sign-off `size`, `placement` |
 | answered at full authenticated rate, both ports | 100% | 100% | 100% (revision bench) | bench `+test=workload` |
 | authenticated exchange latency | at most 81 cycles | 78 cycles | 78 cycles | bench `+test=latency` |
-| outline | die 4,037.04 x 1,345.68 um (5,432,000 to 5,433,000 um2) | 5,432,564 um2; core 3,976.32 x 1,285.20 um, 58.4% utilization | the base's | sign-off `goals`, `placement` |
-| ECO size | at most 300 instances added or moved | | 253 added (254 with one antenna diode), 0 moved; placement, clock tree, ports, pins, pin order, outline and TopMetal1 frozen; grid shapes as the base | sign-off `goals`, `frozen` |
-| clock tree | plan's budget: mean insertion 3.5 ns, skew 0.75 ns at every corner | among `clk_core` flops, mean / skew: slow 2.874 / 0.579 ns, typical 1.816 / 0.365, fast 1.227 / 0.251; to macro clock pins 0.428 ns (slow); sign-off latency 2.737 ns | slow 2.875 / 0.579 ns, typical 1.816 / 0.364, fast 1.228 / 0.250; to macro clock pins 0.428 ns (slow), from the layout check on the revision; sign-off latency 2.738 ns; the two new flops on existing leaves (`frozen`) | `make check-layout`, sign-off `clocks` |
-| clock-pin slew | 150 ps at typical | 95.9 ps (worst of 13,810 clock pins); 113 ps on the tree (project check) | 95.9 ps | sign-off `clocks`, `make check-layout` |
-| port skew | 500 ps with macros | 224 ps | 226 ps | sign-off `clocks` |
-| slew, load, fanout | Liberty and SDC limits | met; worst load 271.6 fF at the slow corner (300) | met; worst load 271.6 fF | sign-off `electrical` |
+| outline | die 4,037.04 x 1,345.68 um (5,432,000 to 5,433,000 um2) | 5,432,564 um2; core 3,976.32 x 1,285.20 um, 58.96% utilization | the base's | sign-off `goals`, `placement` |
+| ECO size | at most 300 instances added or moved | | 259 added, 0 moved; placement, clock tree, ports, pins, pin order, outline and TopMetal1 unchanged; grid shapes as the base | sign-off `goals`, `frozen` |
+| clock tree | plan's budget: mean insertion 3.5 ns, skew 0.75 ns at every corner | among `clk_core` flops, mean / skew: slow 2.751 / 0.694 ns, typical 1.727 / 0.432, fast 1.154 / 0.302; to macro clock pins 0.648 ns (slow); sign-off latency 2.620 ns | slow 2.751 / 0.694 ns, typical 1.727 / 0.432, fast 1.155 / 0.303; to macro clock pins 0.648 ns (slow), from the layout check on the revision; sign-off latency 2.620 ns; clock tree unchanged (`frozen`) | `make check-layout`, sign-off `clocks` |
+| clock-pin slew | 150 ps at typical | 84.3 ps (worst of 14,004 clock pins); 108 ps on the tree (project check) | 84.3 ps | sign-off `clocks`, `make check-layout` |
+| port skew | 500 ps with macros (1.5 ns in the shift mode) | 169 ps (functional mode), 345 ps (shift mode) | 169 ps (functional mode), 345 ps (shift mode) | sign-off `clocks` |
+| slew, load, fanout | Liberty and SDC limits | met; worst load 294.9 fF at the slow corner (300) | met; worst load 294.9 fF | sign-off `electrical` |
 | port buffers | a buffer at each switching port | every one | every one | sign-off `electrical` |
-| static IR drop | 3% per rail | 0.062% (0.74 mV) | 0.062% | sign-off `ir` |
-| power | | 55.2 mW in the bench workload (clock 21.2 mW) | 55.2 mW (clock 21.2 mW) | sign-off `power` |
+| static IR drop | 3% per rail | 0.048% (0.57 mV) | 0.048% | sign-off `ir` |
+| power | | 54.6 mW in the bench workload (clock 20.6 mW) | 54.6 mW (clock 20.6 mW) | sign-off `power` |
 | DRC, LVS, antenna, routing | clean | clean (kit's extra rules not run, as in a release of this size) | clean | sign-off `drc`, `lvs`, `antenna`, `routing` |
 | equivalence | with synthesis and with the RTL | both pass | both pass, against the patched RTL and its synthesis | sign-off `equiv`, `rtl` |
-| global route overflow | 0 | 0 | | runs/route_fifth.rst |
-| coverage | 90% lines and branches | 98.5% lines, 97.8% branches | 98.5% lines, 97.8% branches (revision bench) | sign-off `coverage` |
+| global route overflow | 0 | 0 | | *Sixth routed pass* |
+| coverage | 90% lines and branches | 98.5% lines, 97.9% branches | 98.5% lines, 97.9% branches (revision bench) | sign-off `coverage` |
 | mutants | caught | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` |
 
 ## RTL freeze
@@ -102,66 +105,75 @@ The ECO revision's RTL change is a patch, eco/kod.patch, that make applies to a 
 
 ## Spare cells and release 1.2
 
-The committed scripts now give the base 267 spare cells for the kiss-of-death (2 occupancy
-flops under the revision's register names, 227 gates, 34 buffers, 4 antenna diodes and 109
-ties; *Spare cells for the kiss-of-death* in doc/plan.rst), placed by flow/spares.tcl after
-global placement. `make eco` makes the revision by rewiring them in metal and vias alone
-(`ECO_MODE=metal`, the default), so that both revisions share the base layers;
-`ECO_MODE=all` keeps the all-layer change list of release 1.1 on the same base. The figures in
-the table above are release 1.1's, whose base had no spares. No recorded run of the base with
-spares has been made yet, so release 1.2 is not signed off. A trial on the stage scripts of
-commit `fe152cb` is recorded in runs/spares_trial.rst:
+The base carries 267 spare cells for the kiss-of-death (2 occupancy flops under the
+revision's register names, 227 gates, 34 buffers, 4 antenna diodes, and ties; *Spare cells for
+the kiss-of-death* in doc/plan.rst), placed by flow/spares.tcl after global placement, with one
+free site on each side of every spare gate, buffer and diode through every legalization. The
+recorded run above is the first recorded base with them. `make eco ECO_MODE=metal` makes the
+revision by rewiring them in metal and vias alone, so that both revisions would share the base
+layers, and `signoff/tsr_eco_metal.toml` signs it off with the base layers frozen and no cell
+added or moved. That is release 1.2, and it is not signed off:
 
-- The base with spares gives SIGNOFF PASS tsr, with thinner margins than release 1.1 (setup
-  +0.019 ns at the slow corner, hold +0.010 ns at the fast corner), and every project check
-  passes on it.
-- The metal-only revision bound every gate of the change list to a spare, added no cell, and
-  did not finish detailed routing: 71,466 violations after the first iteration and pins without
-  access (DRT-1231) at the header sites, where each spare stands against its sample register
-  with no free site beside it. The spares need room in the base before the next trial.
-- The hand-off check (`make check-handoff`) was run on release 1.1's recorded build. The
-  views that `make handoff` wrote there failed it (supply pins written as signal inputs, and
-  setup arcs on the reset and 1PPS inputs that were 1.0 to 2.7 ns too generous). The views
-  written again by the fixed script pass at every corner for both revisions (doc/integration.rst).
+- On this run's base the change list read 228 cells and stopped at binding: "FLOW FAIL: eco:
+  every spare sg13g2_or2_1 is taken before eco_decision_3". The mended dispatch also reads a
+  slot's over-limit flag through an inverted net, whose override is an OR gate, and each
+  decision site holds one `nor2_1` and two `nor2b_1` spares, which fitted release 1.1's netlist
+  alone. The sites need spares of both polarities, and then a new base.
+- On the trial base of commit `fe152cb` (no padding, release 1.1's RTL) it bound all 256 cells
+  and detailed routing stopped at 71,466 violations after the first iteration, with pins
+  without access (DRT-1231) where spares stood against their sample registers
+  (runs/spares_trial.rst). The one-site padding is meant to give those pins access, and has
+  not yet been routed in a metal-only revision.
+- The hand-off check (`make check-handoff`) runs on both revisions in `make signoff`.
+
+The shipped revision is the all-layer one (`ECO_MODE=all`, the default, which `make signoff`
+builds). Its change list takes the spare occupancy flops and places its gates beside the
+base's.
 
 ## Closed and open
 
-Closed in this pass (runs/route_fifth.rst), against the recorded run of `66842f2` that ended
-the last one (SIGNOFF PASS for both revisions, and the layout check's clock skew at the slow
-corner, 0.977 ns among the `clk_core` flops and 0.772 ns to the macro clock pins, against the
-plan's 0.75 ns):
+Closed in this pass (*Sixth routed pass*):
 
-- Clock skew at the slow corner: 0.579 ns among the flops and 0.428 ns to the macro clock pins
-  (typical 0.365 / 0.280, fast 0.251 / 0.217). The tree stage had read the constraints before
-  the tree, so its wire and delay steps measured ideal clocks, and its repeater step routed
-  from unlegalized buffer places; it now legalizes first, propagates the clocks, and hangs
-  late branches higher up their own trees. The pending row is gone.
+- The four RTL faults above, each with a bench run or check that fails before the mend, on
+  both revisions, and the documents that state the mended rules.
+- Setup at the slow corner went from +0.111 ns (release 1.1) to +0.606 ns. The closure now
+  strengthens weak stages on the worst paths before its setup repair (*Worst-path trials*):
+  on this run's extraction it took the slow corner from -0.191 to +0.186 ns in its first round
+  (32 of 123 weak stages) and to +0.611 ns in its second (9 of 28).
+- The KoD revision that `make signoff` builds is the all-layer one, signed off by a
+  configuration it can pass (`signoff/tsr_eco.toml`: at most 300 instances added or moved,
+  placement, clock tree, pins and TopMetal1 frozen).
 
-Open and noticed, none of it a miss of a limit:
+Open and noticed:
 
-- Setup at the slow corner is +0.111 ns (+0.178 ns in the last pass; +0.101 ns in the ECO
-  revision, on the same path to another bit). The worst path, `g_port[1].u_builder.w1_job` into
-  its reply buffer's write data, spends 2.7 ns in nine buffers of `w1_job`'s repair tree (913
-  loads behind 162 buffers, up to 10 levels) and has three stages with output slews over 0.5 ns
-  (0.910 ns at an `sg13g2_nand4_1` on 49 fF); the next path, `u_host.req_word[3]` (+0.132 ns),
-  has four, up to 1.311 ns. Trees planned by place were tried in the third pass and lost 2.3
-  ns; upsizing those drivers in the closure and a tree that follows the critical loads are the
-  next attempts.
-- Hold at the fast corner is +0.020 ns in the base (`mac0_rx_tvalid` to
-  `g_port[0].u_parser.beat_valid`) and +0.020 ns in the ECO revision on the same path, the
-  smallest margin of the block.
-- The flow's OpenSTA counts antenna diodes in a net's fanout, and sign-off does not (its
-  note: diodes count as capacitance, not as fanout), so the flow's fanout repair can add a
-  buffer that sign-off would not ask for.
+- The metal-only revision (release 1.2) is not built: on this base its change list stops at
+  binding, since the mended dispatch also reads the over-limit flag through an inverted net,
+  whose override is an OR gate, and the decision sites hold only NOR spares (signoff/pending). The spare
+  plan needs spares of both polarities there, and a new base.
+- The worst load is 294.9 fF on `u_host.lim_seed[1]` at the slow corner, against 300.
+- Hold at the fast corner is +0.029 ns, on the scan link `u_host.g_port[1].u_ingress_lat.q[5]`
+  to `u_host.clock_id_hi[2]`.
+- Comments in flow/place.tcl, flow/closure.tcl and constraints/tsr_func.sdc still say that the
+  functional constraints make the key clear nets constant. Since the mend they are timed
+  there from the entry flops. The comments were left so that the recorded run's flow inputs
+  stay as they were; the next change of those files should correct them.
+- After a flush whose last sent reply's wire time ended in the cycle before it, `F` is set to
+  that end instead of `w`. No launch can tell the difference, since every later `E` lies after
+  `w`.
+- The plan's table of the authenticated exchange puts admission one cycle after the last beat
+  and T2 and T3 in the slot 19 cycles after it; the RTL admits three cycles after the last beat
+  and writes them by `a + 21`. The measured latency (78 cycles) is within the target of 81.
+- The flow's OpenSTA counts antenna diodes in a net's fanout, and sign-off does not, so the
+  flow's fanout repair can add a buffer that sign-off would not ask for.
 
-What was run and what was not: the recorded `make signoff` (flow, each revision's whole
-sign-off run, every own check, the layout check on both revisions, the ECO grid check and the
-pin order of both revisions), then `signoff run --release` for each revision on the same build.
-`make prove-predictor-mutant` passed (k-induction, 5 minutes 18 seconds) and `make
-prove-predictor-mutant-bad` failed at step 2, as it must, on this pass's RTL. The picture is
-from `make image`'s two commands on a copy of the recorded database, run by hand beside the
-make. `make handoff THREADS=8` then wrote the views of both revisions from the recorded build
-(not committed; their Liberty views were not timed against sign-off in this pass).
+What was run and what was not: the flow of `ed5e75f`, then the recorded `make signoff` (each
+revision's whole sign-off run, every own check, the layout check and test-mode entry check on
+both revisions, the ECO grid check, the pin order of both revisions, the hand-off views of both
+and their check), `make eco ECO_MODE=metal` on the same base, `make prove-predictor-mutant`
+(passes by k-induction in 5 minutes 12 seconds, after its miter took in the new offset
+register) and `make prove-predictor-mutant-bad` (fails at step 2, as it must). `signoff run
+--release` was not run on this pass's databases. The picture is from `make image`'s two
+commands on a copy of the recorded base database, run by hand beside the make.
 
 The project's own checks, each seen to fail on its bad input:
 
@@ -218,12 +230,10 @@ matches nothing, an illegal macro or an unconnected supply), the floorplan check
 failing case, `signoff run --early` on the placed database, and the test-mode entry check on
 the synthesized netlist with its failing case. Build products go to build/; a
 stage is redone when the content of its inputs changes. `make signoff RECORD=1` also renews
-runs/signoff.csv. The recorded `make signoff` on 12 threads took 4 hours 16 minutes in one
-invocation: the base's flow to GDS 2 hours 23 minutes (detailed routing 58 minutes), its
-sign-off run 27 minutes with the own checks beside it and the layout check about 13 more, the
-ECO revision's synthesis and layout stage about 32 minutes, its sign-off run 27 minutes, and
-its checks and the pin order 14; the base's release run shared the machine from the base's
-sign-off on (runs/route_fifth.rst).
+runs/signoff.csv. In the recorded run the flow to GDS took 3 hours 0 minutes on 11 threads
+(detailed routing 73 minutes, the closure's two rounds 70), the base's sign-off run 27 minutes
+with the own checks beside it, the all-layer revision's layout 53 minutes on 4 threads beside
+the base's sign-off, and the revision's sign-off run about 27 minutes (*Sixth routed pass*).
 
 ## Layout of the repository
 
