@@ -19,9 +19,9 @@ the center, MAC pins on the north edge and host pins on the south edge.
 Both revisions are signed off in the recorded run of this pass (*Sixth routed pass* in runs/,
 and runs/signoff.csv): the flow of a fresh clone of commit `ed5e75f` with an empty build
 folder, then `make signoff THREADS=8 RECORD=1` in that clone at commit `22ae758` (brought to
-`86992c9` during the revision's sign-off run), whose changes touch no flow input, so the stages were
-reused by their content stamps. **SIGNOFF PASS
-tsr** (28 checks passed) and **SIGNOFF PASS tsr_eco** (29 checks passed). Every project check
+`86992c9` during the revision's sign-off run), whose changes touch no flow input, so the
+stages were reused by their content stamps. **SIGNOFF PASS tsr** (28 checks passed) and
+**SIGNOFF PASS tsr_eco** (29 checks passed). Every project check
 passes on both revisions; the test-mode entry check on the base failed in the make on antenna
 diodes, which it counted as ends of the clear's cone, and passed on the same database once
 commit `86992c9` mended that (the revision's ran with the mend). signoff/pending lists the
