@@ -18,7 +18,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # MODE
-# Functional mode: the reset synchronizers are in use and the key clear on test entry is idle.
+# Functional mode: the reset synchronizers are in use, and the test-entry flops are held clear,
+# so the key clear is idle; its nets come from those flops and are timed.
 set_case_analysis 0 [get_ports test_mode]
 # Functional mode: scan_en is held low, so no scan enable or scan input path is timed here. The
 # shift mode times them.

@@ -32,8 +32,8 @@ report_clock_slack ${output}_before
 file delete -force [report_file $output.steps.rpt]
 set figures [step_figures]
 
-# The functional SDC holds test_mode and scan_en low, so their nets are constant there and a
-# fanout over the limit on them shows only with the two free, as in the shift mode. A clock gate
+# The functional SDC holds test_mode and scan_en low, so the scan enable nets are constant there
+# and a fanout over the limit on them shows only with the two free, as in the shift mode. A clock gate
 # cloned by placement repair gave one scan enable buffer a ninth load on the first build.
 set test_ports [get_ports [list test_mode $scan_enable_port]]
 # Antenna diodes count as load, not as fanout, as in sign-off, so each violator that STA reports
@@ -243,9 +243,9 @@ global_route -start_incremental
 repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
 set figures [check_step $output antenna_diodes $figures]
 
-# The functional SDC holds test_mode low, so the key clear nets are constant there and placement
-# left them unbuffered. They switch when test mode is entered, so slew, load and fanout are
-# repaired with test_mode and scan_en free, on the extracted wires.
+# The scan enable nets are constant in the functional mode and switch in the shift mode, so
+# slew, load and fanout are repaired with test_mode and scan_en free, on the extracted wires. The
+# key clear nets come from the test-entry flops and are repaired in either mode.
 unset_case_analysis $test_ports
 repair_design -cap_margin $closure_cap_margin
 

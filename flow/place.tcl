@@ -29,8 +29,9 @@ lassign [build_reset_trees $reset_tree_min_pins $reset_tree_fanout $reset_leaf_b
 puts "reset tree buffers: $added ([join $trees {; }])"
 
 # ELECTRICAL REPAIR
-# The functional SDC holds test_mode and scan_en low, which makes the key clear and scan enable
-# nets constant. Both switch in test, so their slew and load are repaired with the two free.
+# The functional SDC holds test_mode and scan_en low, which makes the scan enable nets constant.
+# They switch in the shift mode, so their slew and load are repaired with the two free. The key
+# clear nets come from the test-entry flops and are timed in both modes.
 # The load margin covers the slow corner's extracted wires.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {test_mode scan_en}]

@@ -540,12 +540,14 @@ module tsr_host
     .en(execute_write & (req_address == A_LAT_AUTH)), .d(req_wdata[15:0]), .q(lat_auth)
   );
 
-  tsr_host_reg #(.WIDTH(16), .RESET_VALUE(16'd40)) u_lat_plain (
+  // The plain and PTP reset values cover a time reading 12 cycles late together with the
+  // other writes to the port's buffer, so that every reply is complete before its launch.
+  tsr_host_reg #(.WIDTH(16), .RESET_VALUE(16'd50)) u_lat_plain (
     .clk(clk_core), .rst_n(rst_core_n), .test_en(scan_shift_core),
     .en(execute_write & (req_address == A_LAT_PLAIN)), .d(req_wdata[15:0]), .q(lat_plain)
   );
 
-  tsr_host_reg #(.WIDTH(16), .RESET_VALUE(16'd40)) u_lat_ptp (
+  tsr_host_reg #(.WIDTH(16), .RESET_VALUE(16'd50)) u_lat_ptp (
     .clk(clk_core), .rst_n(rst_core_n), .test_en(scan_shift_core),
     .en(execute_write & (req_address == A_LAT_PTP)), .d(req_wdata[15:0]), .q(lat_ptp)
   );
