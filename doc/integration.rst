@@ -160,12 +160,12 @@ the AHB registers, using the insertion delay in the block's Liberty views.
      -
      - 3.4 ns
      - functional
-   * - test and scan
+   * - ``scan_en``, ``scan_in``, ``scan_out``
      - both
      - 20% of the period
      - 20% of the period
      - both
-   * - ``pps_in``, resets
+   * - ``pps_in``, ``test_mode``, resets
      - none
      - asynchronous
      -

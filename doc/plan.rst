@@ -244,41 +244,46 @@ a VLAN tag) arrives four beats earlier.
      - macro read, 256 bits captured at the macro pins
    * - 0
      - last beat of the request; key delivered to the engine (``kd_valid``)
-   * - 1
-     - admission (a): L and the predictions of T2 and T3 requested, exchange enqueued
-   * - 2
+   * - 3
+     - decision: limiter passed, key known, a reply slot and a scheduler entry free
+   * - 4
+     - admission (a): L fixed, the prediction of T2 and T3 queued, exchange enqueued
+   * - 5
      - engine start S = a + 1
-   * - 2 to 34
+   * - 5 to 37
      - verify: three request header blocks of 11 cycles (whitening and ten rounds)
-   * - by 19
-     - T2 and T3 written to the request slot (the sign reads them in 56)
-   * - 35 to 38
+   * - 10
+     - time reading for T2 and T3 (a + 6)
+   * - 25
+     - T2 and T3 written to the request slot (the sign reads them in 59)
+   * - 38 to 41
      - verify result (``vr_valid``); a failed check frees the slot and the scheduler entry
-   * - 35 to 67
+   * - 38 to 70
      - sign: three reply header blocks
-   * - 68
+   * - 71
      - digest to the builder (``dg_valid``)
-   * - 69 to 73
+   * - 71 to 75
      - five digest words written (the digest starts at frame byte 94, mid-word); the slot
-       counts as complete from 74
-   * - 72
-     - launch pulse (L - 3), first buffer word addressed on port B
-   * - 74
-     - launch decided (L - 1): reply complete, not failed or flushed, ``tx_tready`` high
+       counts as complete from 76
    * - 75
+     - launch pulse (L - 3), first buffer word addressed on port B
+   * - 77
+     - launch decided (L - 1): reply complete, not failed or flushed, ``tx_tready`` high
+   * - 78
      - launch cycle L, first beat at the port
 
-The launch is decided in L - 1, so 75 is the first launch cycle that finds the reply complete.
-With L = a + ``LAT_AUTH`` and a = 1, the reset value of ``LAT_AUTH`` is 74. The first beat
-comes 75 cycles after the last beat, which leaves 6 cycles against the 81-cycle bound. A
-smaller ``LAT_AUTH`` makes every uncontended authenticated reply miss its launch.
+The launch is decided in L - 1, so 77 is the first launch cycle that finds the reply complete:
+with L = a + ``LAT_AUTH`` and a = 4, the smallest ``LAT_AUTH`` is 73, and a smaller one makes
+every uncontended authenticated reply miss its launch. The reset value 74 adds one cycle, and
+the first beat comes 78 cycles after the last beat, which leaves 3 cycles against the 81-cycle
+bound.
 
 The table assumes the shortest key fetch, with ``kf_valid`` one cycle after the key ID's beat
 and the key at the engine three cycles after that. The key bank may take up to four cycles,
 and the parser may raise ``kf_valid`` a cycle later. Each added cycle delays admission and the
-first beat by one cycle, so the slowest fetch costs two of the six cycles of margin. The
-limiter answers long before cycle 0, because its lookup starts once the source address and the
-UDP destination port are known.
+first beat by one cycle, so the slowest fetch costs two of the three cycles of margin and leaves
+one. The limiter answers long before cycle 0, because its lookup starts once the source address
+and the UDP destination port are known.
 
 Engine load
 ~~~~~~~~~~~
