@@ -230,14 +230,14 @@ The launch cycle ``L`` is the cycle in which the reply's first beat is presented
 (``tx_tvalid`` high). Launches are counted on a free-running cycle counter that time steps,
 sets and 1PPS alignment never move. The engine takes 66 cycles an exchange and starts an
 admitted exchange in the cycle after admission or when it finishes the previous one; ``B``
-is that wait. With the reset values of ``LAT_AUTH`` (74) an authenticated reply is complete
-before its launch cycle. A plain reply is complete before its launch cycle from ``LAT_PLAIN``
-28 and a PTP reply from ``LAT_PTP`` 29, with or without a VLAN tag, when its time reading
-(below) is made in ``a + 6`` and its port's buffer takes no other writes while the reply is
-being written. Each cycle by which the reading comes later adds at most one, and so does each
-cycle of such other writes (another reply's words or a digest). The reset values (40) cover 12
-(plain) and 11 (PTP) of these cycles. A reply that is not complete at ``L``, or whose
-``tx_tready`` was low in ``L - 1``, is dropped and counted in ``DROP_LAUNCH``.
+is that wait. With the reset value of ``LAT_AUTH`` (74) an authenticated reply is complete
+before its launch cycle. Under any traffic and register writes, every plain NTP reply is
+complete before its launch cycle from ``LAT_PLAIN`` 44 and every PTP reply from ``LAT_PTP`` 45,
+with or without a VLAN tag; the reset values (50) are above both. These values are needed when
+the time reading (below) comes 12 cycles late while, after a ``LINK_SPEED`` or ``EGRESS_LAT``
+write, the digest of a flushed authenticated reply of the port is written to its buffer. A
+reply that is not complete at ``L``, or whose ``tx_tready`` was low in ``L - 1``, is dropped
+and counted in ``DROP_LAUNCH``.
 
 Timestamps. T2 and T3 are taken from one reading of the time counter, made after admission in
 ``a + 6`` or, while the other port's reading or a ``TIME_ADDEND`` write goes first, up to 12
@@ -456,12 +456,12 @@ ID from bits 8:0 alone and ``TIME_CMD`` ignores bits 31:3.
    * - 0x108
      - ``LAT_PLAIN``
      - RW
-     - 40
+     - 50
      -
    * - 0x10C
      - ``LAT_PTP``
      - RW
-     - 40
+     - 50
      -
    * - 0x110
      - ``NTP_CFG``
@@ -958,7 +958,7 @@ Load
 ~~~~
 
 In a burst of over-limit plain requests at full line rate on both ports, every request is
-answered. With ``LAT_PLAIN`` at its reset value a KoD holds its slot for about 62 cycles from
+answered. With ``LAT_PLAIN`` at its reset value a KoD holds its slot for about 72 cycles from
 its admission, less than the 121.3 cycles between requests, so each decision finds the previous
 KoD's slot released while ``F`` stays behind ``E``. A VLAN-tagged request and its KoD take 125.6
 cycles.
