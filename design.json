@@ -71,7 +71,8 @@
       "+test=resets",
       "+test=header",
       "+test=key_drop",
-      "+test=pending_writes"
+      "+test=pending_writes",
+      "+test=late_reading"
     ]
   },
   "spec": "doc/interface.rst",

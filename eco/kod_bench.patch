@@ -77,7 +77,7 @@
      endfunction
    endclass
  
-@@ -1182,6 +1188,47 @@
+@@ -1429,6 +1435,47 @@
      events[port].push_back(event_record);
    endfunction
  
@@ -125,7 +125,7 @@
    // RECEIVE SIDE SCOREBOARD
  
    function automatic void port_known(rx_item item, longint cycle);
-@@ -1259,6 +1306,7 @@
+@@ -1506,6 +1553,7 @@
        item.mask = 1 << OUT_SLOT;
      end else if (item.force_mask >= 0) begin
        item.mask = item.force_mask;
@@ -133,7 +133,7 @@
        if (item.use_sign_key) begin
          item.fetch_key = item.request.key;
          item.fetch_k1 = item.request.k1;
-@@ -1274,6 +1322,15 @@
+@@ -1521,6 +1569,15 @@
                       tsr_model::cmac_tag(item.fetch_key, item.fetch_k1, item.request.ntp_header()) != item.request.digest();
        end
        item.mask = 1 << tsr_model::request_outcome(item.kind, over_rate, key_unknown, digest_bad, item.no_room);
@@ -149,7 +149,7 @@
      end
      pending[port].push_back(item);
      note_admission(port, item);
-@@ -1590,12 +1647,17 @@
+@@ -1838,12 +1895,17 @@
      foreach (readings[i]) begin
        foreach (offsets[k]) begin
          foreach (egresses[j]) begin
@@ -170,7 +170,7 @@
            end
          end
        end
-@@ -1604,7 +1666,8 @@
+@@ -1852,7 +1914,8 @@
        time_t t2 = tsr_model::time_add_ns(time_at(readings[0], item.c_sof), -longint'(cfg.ingress[port]));
        time_t t3 = tsr_model::time_add_ns(time_at(readings[0], launch), longint'(cfg.egress[port]));
        reply_cfg.ntp_sec_offset = cfg.ntp_sec_offset;
@@ -180,7 +180,7 @@
        if (expected.size() != frame.size()) begin
          fail($sformatf("port %0d reply to request %0d has %0d bytes, expected %0d", port, item.id, frame.size(),
                         expected.size()));
-@@ -2031,7 +2094,7 @@
+@@ -2281,7 +2344,7 @@
      if (order != 2) begin
        // fabric register in the first cycle after the fabric reset
        host_access(1'b0, A_ID, 32'h0, 3'd2, 1'b0, status, value);
@@ -189,7 +189,7 @@
          fail($sformatf("ID read in the first cycle after reset: response %0d value 0x%08x", status, value));
      end
      reg_access_expect(1'b0, A_CTRL, 3'd2, AHB_ERROR, "core register during the clear walk");
-@@ -2389,7 +2452,7 @@
+@@ -2650,7 +2713,7 @@
    endfunction
  
    task automatic check_reset_values();
@@ -198,7 +198,7 @@
      reg_expect(A_STATUS, 32'h1, "STATUS");
      foreach (rw_registers[i]) reg_expect(rw_registers[i], mirror_value(rw_registers[i]), "reset value");
      foreach (ro_registers[i]) reg_expect(ro_registers[i], 32'h0, "reset value");
-@@ -2923,11 +2986,13 @@
+@@ -3185,11 +3248,13 @@
      wait_replies();
      settle();
      check_counters("bursts");
@@ -215,7 +215,7 @@
      begin
        int rate_before = drops_of(0, OUT_RATE);
        int key_before = drops_of(0, OUT_KEY);
-@@ -2940,7 +3005,7 @@
+@@ -3202,7 +3267,7 @@
        wait_replies();
        settle();
        check_counters("rate and key");
@@ -224,7 +224,7 @@
          fail("bench: rate and key case expected other drops");
      end
  
-@@ -3924,6 +3989,495 @@
+@@ -4178,6 +4243,495 @@
      check_counters("commit reset");
    endtask
  
@@ -441,7 +441,7 @@
 +    // An over-limit authenticated request with a known key and a valid digest gets a KoD signed
 +    // over the KoD header, while an unknown key or a bad digest counts as it would within the
 +    // limit. PTP over the limit is still dropped.
-+    reg_write(A_LAT_PLAIN, 32'd40);
++    reset_latency(A_LAT_PLAIN);
 +    for (int p = 0; p < 2; p++) begin
 +      int key_before = drops_of(p, OUT_KEY);
 +      int auth_before = drops_of(p, OUT_AUTH);
@@ -490,7 +490,7 @@
 +    expect_outcome(item, 1 << OUT_RATE, "kod_classes");
 +    wait_replies();
 +    settle(3600);
-+    reg_write(A_LAT_PLAIN, 32'd40);
++    reset_latency(A_LAT_PLAIN);
 +    expect_rate_drops(0, rate_before[0], 2, "kod_classes");
 +    check_counters("kod_classes at five");
 +
@@ -556,7 +556,7 @@
 +    wait_cycles(20);
 +    reg_write(A_LINK_SPEED, 32'd0);
 +    settle(3200);
-+    reg_write(A_LAT_PLAIN, 32'd40);
++    reset_latency(A_LAT_PLAIN);
 +    check_counters("kod_flush");
 +
 +    // A LINK_SPEED WRITE IN THE ADMISSION CYCLE OF A KISS-OF-DEATH
@@ -585,7 +585,7 @@
 +      if (first_flushed <= 0) fail("bench: kod_flush_cycle did not meet the cycle of the LINK_SPEED write");
 +      $display("kod_flush_cycle: the write takes effect %0d cycles after its transfer starts and flushes the KoD admitted then",
 +               first_flushed - 1);
-+      reg_write(A_LAT_PLAIN, 32'd40);
++      reset_latency(A_LAT_PLAIN);
 +      check_counters("kod_flush_cycle");
 +    end
 +
@@ -599,7 +599,7 @@
 +    item.force_mask = 1 << OUT_BUSY;
 +    wait_replies();
 +    settle(4600);
-+    reg_write(A_LAT_PLAIN, 32'd40);
++    reset_latency(A_LAT_PLAIN);
 +    check_counters("kod_busy");
 +
 +    // KISS-OF-DEATH REPLIES OF ONE PORT TAKE THE SCHEDULER FROM THE OTHER
@@ -616,7 +616,7 @@
 +    end
 +    wait_replies();
 +    settle(3600);
-+    reg_write(A_LAT_PLAIN, 32'd40);
++    reset_latency(A_LAT_PLAIN);
 +    check_counters("kod_busy_ports");
 +
 +    // RELEASE OF A SENT SLOT
@@ -639,7 +639,7 @@
 +    end
 +    $display("kod_release: %0d definite answers, %0d definite drops", definite_kod, definite_drop);
 +    if (definite_kod == 0 || definite_drop == 0) fail("bench: kod_release reached one side of the release only");
-+    reg_write(A_LAT_PLAIN, 32'd40);
++    reset_latency(A_LAT_PLAIN);
 +    check_counters("kod_release");
 +
 +    // RELEASE OF AN AUTHENTICATED SLOT
@@ -654,7 +654,7 @@
 +        auth_release_trial(variant, gap, 4300 + 100 * variant + 10 * (gap - threshold + 3));
 +    end
 +    reg_write(A_LAT_AUTH, 32'd74);
-+    reg_write(A_LAT_PLAIN, 32'd40);
++    reset_latency(A_LAT_PLAIN);
 +    check_counters("kod_auth_release");
 +
 +    // LINE RATE ON BOTH PORTS
@@ -720,7 +720,7 @@
    // RUN: RESETS
  
    task automatic traffic_burst(int count, int key_id);
-@@ -3983,7 +4537,7 @@
+@@ -4237,7 +4791,7 @@
      wait_cycles(900);
      reset_pulse(1'b1, 1'b0);
      reg_access_expect(1'b0, A_CTRL, 3'd2, AHB_ERROR, "core register in the first cycle after the core reset");
@@ -729,7 +729,7 @@
      wait_core_ready();
      check_counters("core reset");
      configure(1'b1);
-@@ -4011,7 +4565,7 @@
+@@ -4265,7 +4819,7 @@
      reg_access_expect(1'b1, A_LAT_AUTH, 3'd2, AHB_ERROR, "core register write during the core reset");
      reg_access_expect(1'b1, A_KEY_COMMIT, 3'd2, AHB_ERROR, "key commit during the core reset");
      reg_expect(A_STATUS, 32'h0, "STATUS during the core reset");
@@ -738,32 +738,33 @@
      hold_and_release(1'b1, 1'b0);
      wait_core_ready();
      reg_expect(A_LAT_AUTH, 32'd74, "LAT_AUTH after a write during the core reset");
-@@ -4462,7 +5016,8 @@
-     void'($value$plusargs("period_ns=%f", core_period));
+@@ -4925,7 +5479,7 @@
      void'($value$plusargs("seed=%d", seed));
      // three fabric cycles to four core cycles, so that a transfer can start at one phase
--    if (test_name == "keys" || test_name == "launch" || test_name == "header" || test_name == "pending_writes")
-+    if (test_name == "keys" || test_name == "launch" || test_name == "header" || test_name == "pending_writes" ||
-+        test_name == "kod")
+     if (test_name == "keys" || test_name == "launch" || test_name == "header" || test_name == "pending_writes" ||
+-        test_name == "late_reading")
++        test_name == "late_reading" || test_name == "kod")
        fabric_period = core_period * 4.0 / 3.0;
      void'($urandom(seed));
      cfg = new;
-@@ -4491,7 +5046,7 @@
-     power_on(test_name == "resets" ? 1 : test_name == "time" ? 2 : 0);
+@@ -4956,7 +5510,7 @@
      if (test_name != "workload" && test_name != "latency" && test_name != "frames" && test_name != "limiter" &&
          test_name != "time" && test_name != "launch" && test_name != "keys" && test_name != "resets" &&
--        test_name != "header" && test_name != "key_drop" && test_name != "pending_writes")
-+        test_name != "header" && test_name != "key_drop" && test_name != "pending_writes" && test_name != "kod")
+         test_name != "header" && test_name != "key_drop" && test_name != "pending_writes" &&
+-        test_name != "late_reading")
++        test_name != "late_reading" && test_name != "kod")
      begin
        $display("BENCH FAIL unknown test %s", test_name);
        $finish;
-@@ -4584,5 +5139,12 @@
+@@ -5056,5 +5610,14 @@
        finish_run();
      end
    end
 +  initial begin
 +    @(start_run);
 +    if (test_name == "kod") begin
++      // the late readings share this run, since the sign-off takes twelve runs at most
++      run_late_reading();
 +      run_kod();
 +      finish_run();
 +    end
@@ -772,12 +773,11 @@
  endmodule
 --- a/design.json
 +++ b/design.json
-@@ -71,7 +71,8 @@
-       "+test=resets",
+@@ -72,7 +72,7 @@
        "+test=header",
        "+test=key_drop",
--      "+test=pending_writes"
-+      "+test=pending_writes",
+       "+test=pending_writes",
+-      "+test=late_reading"
 +      "+test=kod"
      ]
    },

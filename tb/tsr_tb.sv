@@ -313,8 +313,25 @@ module tsr_tb;
     string       label = "";
   endclass
 
+  // An addend write whose value the counter may not have taken yet, with the cycles in which
+  // the counter can first add it
+  class addend_record;
+    int          number;
+    logic [7:0]  ns;
+    logic [31:0] frac;
+    longint      first;
+    longint      last;
+  endclass
+
+  // One course of the counter through the addend writes, with its segments oldest first
+  class time_path;
+    time_segment chain[$];
+    int          next;   // number of the first addend record that it has not taken
+  endclass
+
   // MODEL STATE
   tsr_config    cfg;
+  tsr_config    reset_config;   // register values after a core reset
   tsr_limiter   limiter;
   logic [127:0] key_store[512];
   logic [127:0] k1_store[512];
@@ -385,6 +402,9 @@ module tsr_tb;
   bit            tod_valid_hist[8];
   longint        jump_cycle = -100;
   int            step_variant = -1;
+  addend_record  addend_records[$];
+  int            addend_count = 0;
+  time_path      paths[$];   // while addend writes are followed, every course that fits tod
 
   // MAC transmit state
   bit     tx_in_frame[2];
@@ -503,6 +523,7 @@ module tsr_tb;
   endfunction
 
   function automatic void switch_segment(time_segment segment, longint first);
+    if (paths.size() != 0) end_following();
     if (segment_now != null) segment_now.last = first - 1;
     segment.first = first;
     segment.last = 64'h7FFFFFFFFFFFFFFF;
@@ -540,6 +561,112 @@ module tsr_tb;
     found.delete();
     foreach (segments[i])
       if (segments[i].first <= high && segments[i].last >= low) found.push_back(segments[i]);
+    foreach (paths[p])
+      foreach (paths[p].chain[i])
+        if (paths[p].chain[i].first <= high && paths[p].chain[i].last >= low) found.push_back(paths[p].chain[i]);
+  endfunction
+
+  // ADDEND WRITES
+
+  // tod shows only whole nanoseconds, so the cycle in which the counter takes a written addend
+  // may show only some cycles later. Every course of the counter that fits tod so far is kept,
+  // going on with its addend or taking a written one in each cycle of that write's window,
+  // until one course is left and no write is open. Too many courses leave the time unknown.
+  localparam int PATHS_MAX = 64;
+
+  // A write that gives the addend ns and frac, from the cycle of the call
+  function automatic addend_record addend_written(logic [7:0] ns, logic [31:0] frac);
+    addend_record record;
+    if (!time_known) return null;
+    if (paths.size() == 0 && (segments.size() == 0 || segments[segments.size() - 1] != segment_now)) begin
+      time_known = 1'b0;
+      return null;
+    end
+    record = new;
+    record.number = addend_count++;
+    record.ns = ns;
+    record.frac = frac;
+    record.first = core_cycle;
+    record.last = 64'h7FFFFFFFFFFFFFFF;
+    addend_records.push_back(record);
+    if (paths.size() == 0) begin
+      time_path path = new;
+      path.chain.push_back(segment_now);
+      path.next = record.number;
+      void'(segments.pop_back());
+      paths.push_back(path);
+    end
+    return record;
+  endfunction
+
+  // The first course becomes the time
+  function automatic void end_following();
+    foreach (paths[0].chain[i]) segments.push_back(paths[0].chain[i]);
+    segment_now = segments[segments.size() - 1];
+    paths.delete();
+    addend_records.delete();
+  endfunction
+
+  // Keeps the courses that show observed as the counter of cycle k. Returns 0 if none does.
+  function automatic bit follow_addend(time_t observed, longint k);
+    time_path kept[$];
+    bit open = 1'b0;
+    foreach (paths[i]) begin
+      time_path path = paths[i];
+      time_segment current = path.chain[path.chain.size() - 1];
+      bit overdue = 1'b0;
+      foreach (addend_records[r])
+        if (addend_records[r].number >= path.next && k > addend_records[r].last) overdue = 1'b1;
+      if (!overdue && tsr_model::time_equal_ns(observed, time_at(current, k))) kept.push_back(path);
+
+      // the counter adds a written value for the first time in cycle k
+      foreach (addend_records[r]) begin
+        addend_record record = addend_records[r];
+        if (record.number >= path.next && record.first <= k && k <= record.last) begin
+          time_segment taken = new;
+          taken.c0 = k - 1;
+          taken.v0 = time_at(current, k - 1);
+          taken.addend_ns = record.ns;
+          taken.addend_frac = record.frac;
+          taken.first = k - 1;
+          taken.last = 64'h7FFFFFFFFFFFFFFF;
+          if (tsr_model::time_equal_ns(observed, time_at(taken, k))) begin
+            time_path branch = new;
+            time_segment closed = new current;
+            closed.last = k - 1;
+            branch.chain = path.chain;
+            branch.chain[branch.chain.size() - 1] = closed;
+            branch.chain.push_back(taken);
+            branch.next = record.number + 1;
+            kept.push_back(branch);
+          end
+        end
+      end
+    end
+
+    // of courses that go on alike, as after a write of the addend in use, one is kept
+    for (int i = kept.size() - 1; i > 0; i--) begin
+      time_segment one = kept[i].chain[kept[i].chain.size() - 1];
+      for (int j = 0; j < i; j++) begin
+        time_segment other = kept[j].chain[kept[j].chain.size() - 1];
+        if (kept[j].next == kept[i].next && other.addend_ns == one.addend_ns && other.addend_frac == one.addend_frac &&
+            time_at(other, k) == time_at(one, k)) begin
+          kept.delete(i);
+          break;
+        end
+      end
+    end
+    if (kept.size() == 0) return 1'b0;
+    if (kept.size() > PATHS_MAX) begin
+      end_following();
+      time_known = 1'b0;
+      return 1'b1;
+    end
+    paths = kept;
+    segment_now = paths[0].chain[paths[0].chain.size() - 1];
+    foreach (addend_records[r]) if (k <= addend_records[r].last) open = 1'b1;
+    if (paths.size() == 1 && !open) end_following();
+    return 1'b1;
   endfunction
 
   // TOD MONITOR
@@ -558,6 +685,7 @@ module tsr_tb;
     if (core_in_reset || !reset_seen) begin
       tod_prev_ok = 1'b0;
     end else begin
+      if (paths.size() != 0 && !follow_addend(observed, c - 1)) end_following();
       if (time_known && tsr_model::time_equal_ns(observed, time_at(segment_now, c - 1))) begin
         if (candidates.size() != 0 && c > candidate_deadline) begin
           candidates.delete();
@@ -685,6 +813,65 @@ module tsr_tb;
     @(negedge clk_fabric);
     ahb_data_phase = 1'b0;
     xfer_core_end = core_cycle;
+    xfer_fabric_end = fabric_cycle;
+    ahb_busy = 1'b0;
+  endtask
+
+  // Writes, each address phase in the data phase of the write before it. starts and ends are
+  // the core cycles of each write's transfer, as xfer_core_start and xfer_core_end.
+  task automatic ahb_write_burst(input logic [11:0] addresses[$], input logic [31:0] values[$],
+                                 output int statuses[$], output longint starts[$], output longint ends[$]);
+    int count = addresses.size();
+    if (ahb_busy) fail("bench: two AHB transfers at once");
+    ahb_busy = 1'b1;
+    statuses.delete();
+    starts.delete();
+    ends.delete();
+    @(negedge clk_fabric);
+    xfer_fabric_start = fabric_cycle;
+    for (int i = 0; i < count; i++) begin
+      int status = -1;
+      int waits = 0;
+      if (i == 0) begin
+        ahb_hsel = 1'b1;
+        ahb_htrans = 2'b10;
+        ahb_haddr = addresses[0];
+        ahb_hwrite = 1'b1;
+        ahb_hsize = 3'd2;
+        starts.push_back(core_cycle);
+      end
+      @(negedge clk_fabric);
+      if (i > 0) ends.push_back(core_cycle);
+      ahb_hwdata = values[i];
+      ahb_data_phase = 1'b1;
+      if (i + 1 < count) begin
+        ahb_haddr = addresses[i + 1];
+        starts.push_back(core_cycle);
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+      end
+      while (status < 0) begin
+        if (waits > 0) @(negedge clk_fabric);
+        if (fabric_in_reset) begin
+          status = AHB_ABORTED;
+        end else if (ahb_hreadyout === 1'b1) begin
+          status = ahb_hresp ? AHB_ERROR : AHB_OKAY;
+        end else begin
+          waits++;
+          if (ahb_hresp === 1'b1 || waits > 400) begin
+            fail($sformatf("AHB write to 0x%03x in a burst got no OKAY response", addresses[i]));
+            status = AHB_ERROR;
+          end
+        end
+      end
+      statuses.push_back(status);
+    end
+    @(negedge clk_fabric);
+    ends.push_back(core_cycle);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_data_phase = 1'b0;
     xfer_fabric_end = fabric_cycle;
     ahb_busy = 1'b0;
   endtask
@@ -830,14 +1017,8 @@ module tsr_tb;
         prescale_written(xfer_core_start, xfer_core_end, value[23:0]);
       end
       A_LIM_SEED: cfg.lim_seed = value;
-      A_ADDEND_NS: begin
-        cfg.addend_ns = value[7:0];
-        time_known = 1'b0;
-      end
-      A_ADDEND_FRAC: begin
-        cfg.addend_frac = value;
-        time_known = 1'b0;
-      end
+      A_ADDEND_NS: cfg.addend_ns = value[7:0];
+      A_ADDEND_FRAC: cfg.addend_frac = value;
       A_SET_SEC_HI: set_sec_hi = value & 32'hFFFF;
       A_SET_SEC_LO: set_sec_lo = value;
       A_SET_NS: set_ns = value & 32'h3FFFFFFF;
@@ -872,6 +1053,10 @@ module tsr_tb;
     int          status = 0;
     logic [31:0] rdata = 32'h0;
     bit          done = 1'b0;
+    logic [11:0] burst_address[$];   // mirrored writes in one pipelined burst, in place of address
+    logic [31:0] burst_data[$];
+    longint      burst_start[$];
+    longint      burst_end[$];
   endclass
 
   host_request host_queue[$];
@@ -883,12 +1068,54 @@ module tsr_tb;
       host_request request;
       logic [31:0] rdata;
       int status;
+      int statuses[$];
+      longint starts[$];
+      longint ends[$];
+      addend_record records[$];
+      logic [7:0] ns;
+      logic [31:0] frac;
       while (host_queue.size() == 0) @(host_wake);
       request = host_queue[0];
-      if (request.mirror && request.write && (request.address == A_ADDEND_NS || request.address == A_ADDEND_FRAC))
-        time_known = 1'b0;
-      ahb_transfer(request.write, request.address, request.data, request.size, rdata, status);
-      if (request.mirror && request.write && status == AHB_OKAY) mirror_write(request.address, request.data);
+      if (request.burst_address.size() == 0) begin
+        request.burst_address.push_back(request.address);
+        request.burst_data.push_back(request.data);
+      end
+      records.delete();
+      ns = cfg.addend_ns;
+      frac = cfg.addend_frac;
+      foreach (request.burst_address[i]) begin
+        addend_record record;
+        record = null;
+        if (request.mirror && request.write && request.burst_address[i] == A_ADDEND_NS) begin
+          ns = request.burst_data[i][7:0];
+          record = addend_written(ns, frac);
+        end
+        if (request.mirror && request.write && request.burst_address[i] == A_ADDEND_FRAC) begin
+          frac = request.burst_data[i];
+          record = addend_written(ns, frac);
+        end
+        records.push_back(record);
+      end
+      if (request.burst_address.size() == 1) begin
+        ahb_transfer(request.write, request.address, request.data, request.size, rdata, status);
+        statuses = {status};
+        starts = {xfer_core_start};
+        ends = {xfer_core_end};
+      end else begin
+        ahb_write_burst(request.burst_address, request.burst_data, statuses, starts, ends);
+        status = AHB_OKAY;
+        foreach (statuses[i]) if (statuses[i] != AHB_OKAY) status = statuses[i];
+      end
+      foreach (request.burst_address[i]) begin
+        xfer_core_start = starts[i];
+        xfer_core_end = ends[i];
+        // the counter takes a new addend at most 5 cycles after the transfer ends
+        if (records[i] != null) records[i].last = ends[i] + 5;
+        if (request.mirror && request.write && statuses[i] == AHB_OKAY)
+          mirror_write(request.burst_address[i], request.burst_data[i]);
+      end
+      request.burst_start = starts;
+      request.burst_end = ends;
       request.rdata = rdata;
       request.status = status;
       request.done = 1'b1;
@@ -910,6 +1137,26 @@ module tsr_tb;
     while (!request.done) @(host_done);
     status = request.status;
     rdata = request.rdata;
+  endtask
+
+  // Writes in one pipelined burst. starts and ends are the core cycles of each transfer.
+  task automatic reg_write_burst(logic [11:0] addresses[$], logic [31:0] values[$], output longint starts[$],
+                                 output longint ends[$]);
+    host_request request = new;
+    request.write = 1'b1;
+    request.address = addresses[0];
+    request.data = values[0];
+    request.size = 3'd2;
+    request.mirror = 1'b1;
+    request.burst_address = addresses;
+    request.burst_data = values;
+    host_queue.push_back(request);
+    -> host_wake;
+    while (!request.done) @(host_done);
+    if (request.status != AHB_OKAY)
+      fail($sformatf("burst of writes from 0x%03x got response %0d", addresses[0], request.status));
+    starts = request.burst_start;
+    ends = request.burst_end;
   endtask
 
   task automatic reg_write(logic [11:0] address, logic [31:0] value);
@@ -1578,9 +1825,10 @@ module tsr_tb;
     fold_events(port, item, launch);
     reply_cfg = reply_configuration(port, item, frame, compared);
 
-    // timestamps on the scale read at admission, with the NTP_SEC_OFFSET and EGRESS_LAT of that
-    // reading; admission lies between the last beat and L - LAT, the reading before L
-    reading_segments(item.c_last + 1, launch - longint'(cfg.class_latency(item.kind)), readings);
+    // timestamps on the scale read after admission, with the NTP_SEC_OFFSET and EGRESS_LAT of
+    // that reading; admission lies between the last beat and L - LAT, the reading at most 18
+    // cycles after it
+    reading_segments(item.c_last + 1, launch - longint'(cfg.class_latency(item.kind)) + 18, readings);
     if (readings.size() == 0) begin
       fail($sformatf("bench: no time scale known for request %0d", item.id));
       return;
@@ -1860,6 +2108,8 @@ module tsr_tb;
     candidates.delete();
     segments.delete();
     segment_now = null;
+    paths.delete();
+    addend_records.delete();
     valid_expect = 0;
     valid_window_low = 64'h7FFFFFFFFFFFFFFF;
     valid_window_high = -1;
@@ -2043,11 +2293,22 @@ module tsr_tb;
 
   logic [47:0] base_seconds;
 
+  task automatic reset_latency(logic [11:0] address);
+    case (address)
+      A_LAT_AUTH: reg_write(address, {16'h0, reset_config.lat_auth});
+      A_LAT_PLAIN: reg_write(address, {16'h0, reset_config.lat_plain});
+      default: reg_write(address, {16'h0, reset_config.lat_ptp});
+    endcase
+  endtask
+
+  task automatic reset_latencies();
+    reset_latency(A_LAT_AUTH);
+    reset_latency(A_LAT_PLAIN);
+    reset_latency(A_LAT_PTP);
+  endtask
+
   task automatic configure(bit limiter_on, bit set_time = 1'b1);
     reg_write(A_CTRL, limiter_on ? 32'h1F : 32'h0F);
-    reg_write(A_LAT_AUTH, 32'd74);
-    reg_write(A_LAT_PLAIN, 32'd40);
-    reg_write(A_LAT_PTP, 32'd40);
     reg_write(A_MAC_HI, 32'h00000254);
     reg_write(A_MAC_LO, 32'h53520010);
     reg_write(A_IPV4, 32'hC0A80A01);
@@ -2421,6 +2682,7 @@ module tsr_tb;
     reg_write(A_ADDEND_NS, 32'd7);
     reg_write(A_ADDEND_FRAC, 32'h849BA5E3);
     for (int p = 0; p < 2; p++) reg_write(A_LINK_SPEED + 12'(128 * p), 32'd0);
+    reset_latencies();
   endtask
 
   task automatic ahb_error_cases();
@@ -2845,7 +3107,7 @@ module tsr_tb;
     end
     wait_replies();
     settle(5000);
-    reg_write(A_LAT_PLAIN, 32'd40);
+    reset_latency(A_LAT_PLAIN);
 
     // A FAILED DIGEST FREES ITS SLOT AT THE CHECK
     reg_write(A_LAT_AUTH, 32'd2000);
@@ -2877,7 +3139,7 @@ module tsr_tb;
     end
     wait_replies();
     settle(5000);
-    reg_write(A_LAT_PLAIN, 32'd40);
+    reset_latency(A_LAT_PLAIN);
     check_counters("slots");
     if (drops_of(0, OUT_BUSY) != 2 || drops_of(1, OUT_BUSY) != 2) fail("bench: busy case did not expect two drops");
   endtask
@@ -3086,10 +3348,12 @@ module tsr_tb;
 
   function automatic void reading_window_check(time_t snap, longint first, longint last, output bit found);
     found = 1'b0;
-    for (longint c = first - 2; c <= last + 2; c++)
-      foreach (segments[i])
-        if (segments[i].first <= c && segments[i].last >= c && tsr_model::time_equal_ns(snap, time_at(segments[i], c)))
-          found = 1'b1;
+    for (longint c = first - 2; c <= last + 2; c++) begin
+      time_segment found_segments[$];
+      reading_segments(c, c, found_segments);
+      foreach (found_segments[i])
+        if (tsr_model::time_equal_ns(snap, time_at(found_segments[i], c))) found = 1'b1;
+    end
   endfunction
 
   task automatic step_command(logic [31:0] seconds, logic [31:0] ns, bit snap);
@@ -3212,9 +3476,7 @@ module tsr_tb;
     end
 
     // STEPS DURING RECEPTION
-    reg_write(A_LAT_AUTH, 32'd74);
-    reg_write(A_LAT_PLAIN, 32'd40);
-    reg_write(A_LAT_PTP, 32'd40);
+    reset_latencies();
     for (int round = 0; round < 3; round++) begin
       rx_item first;
       rx_item second;
@@ -3255,9 +3517,7 @@ module tsr_tb;
         end
       end
       for (int p = 0; p < 2; p++) source.lead[p] = 1;
-      reg_write(A_LAT_AUTH, 32'd74);
-      reg_write(A_LAT_PLAIN, 32'd40);
-      reg_write(A_LAT_PTP, 32'd40);
+      reset_latencies();
       reg_write(A_ADDEND_NS, 32'd7);
       reg_write(A_ADDEND_FRAC, 32'h849BA5E3);
       time_set(base_seconds + 48'd30, 30'd999000000);
@@ -3290,9 +3550,7 @@ module tsr_tb;
     end
     reg_write(A_LINK_SPEED, 32'd0);
     reg_write(A_LINK_SPEED + 12'h080, 32'd0);
-    reg_write(A_LAT_AUTH, 32'd74);
-    reg_write(A_LAT_PLAIN, 32'd40);
-    reg_write(A_LAT_PTP, 32'd40);
+    reset_latencies();
     reg_write(A_ADDEND_NS, 32'd7);
     reg_write(A_ADDEND_FRAC, 32'h849BA5E3);
     time_set(base_seconds + 48'd50, 30'd999000000);
@@ -3472,7 +3730,7 @@ module tsr_tb;
     reg_write(A_LINK_SPEED, 32'd1);
     wait_replies();
     settle(4000);
-    reg_write(A_LAT_PLAIN, 32'd40);
+    reset_latency(A_LAT_PLAIN);
     reg_write(A_LAT_AUTH, 32'd74);
     for (int i = 0; i < 3; i++) void'(send(0, make_ntp(0, 920 + i, i == 1 ? KIND_NTP_AUTH : KIND_NTP, 9), -1));
     void'(send(0, make_ptp(0, 923, 1'b0), KIND_PTP));
@@ -3498,7 +3756,7 @@ module tsr_tb;
     wait_cycles(20);
     reg_write(A_EGRESS_LAT + 12'h080, 32'd400);
     settle(4000);
-    reg_write(A_LAT_PLAIN, 32'd40);
+    reset_latency(A_LAT_PLAIN);
     void'(send(1, make_ntp(1, 932, KIND_NTP, 0), KIND_NTP));
     void'(send(1, make_ntp(1, 933, KIND_NTP_AUTH, 9), KIND_NTP_AUTH));
     wait_replies();
@@ -3534,7 +3792,7 @@ module tsr_tb;
       end
       if (first_flushed <= 0) fail("bench: the sweep did not meet the cycle of the LINK_SPEED write");
       $display("LINK_SPEED write takes effect %0d cycles after its transfer starts", first_flushed - 1);
-      reg_write(A_LAT_PLAIN, 32'd40);
+      reset_latency(A_LAT_PLAIN);
       check_counters("write in the admission cycle");
     end
 
@@ -3603,7 +3861,7 @@ module tsr_tb;
       end
     end
     $display("scheduler depth seen: %0d", depth);
-    reg_write(A_LAT_PLAIN, 32'd40);
+    reset_latency(A_LAT_PLAIN);
     check_counters("depth");
 
     // EIGHT REPLY SLOTS OF ONE PORT
@@ -3628,9 +3886,7 @@ module tsr_tb;
         wait_replies();
         settle(4600);
       end
-    reg_write(A_LAT_PLAIN, 32'd40);
-    reg_write(A_LAT_PTP, 32'd40);
-    reg_write(A_LAT_AUTH, 32'd74);
+    reset_latencies();
     check_counters("slots");
 
     // SCHEDULER ORDER AGAINST INSERT ORDER
@@ -3652,9 +3908,7 @@ module tsr_tb;
       wait_replies();
       settle(6000);
     end
-    reg_write(A_LAT_PLAIN, 32'd40);
-    reg_write(A_LAT_PTP, 32'd40);
-    reg_write(A_LAT_AUTH, 32'd74);
+    reset_latencies();
     check_counters("order");
 
     // MIXED TRAFFIC, PORTS IN STEP
@@ -3963,7 +4217,7 @@ module tsr_tb;
     if (core) begin
       reg_access_expect(1'b0, A_LAT_PTP, 3'd2, AHB_ERROR, "core register in the first cycle after its reset");
       wait_core_ready();
-      reg_expect(A_LAT_PTP, 32'd40, "LAT_PTP after a core reset");
+      reg_expect(A_LAT_PTP, {16'h0, reset_config.lat_ptp}, "LAT_PTP after a core reset");
     end else begin
       reg_read(A_LAT_PTP, data);
       if (data !== old_value && !(write && data === value))
@@ -4288,7 +4542,7 @@ module tsr_tb;
       item.no_room = 1'b1;
       wait_replies();
       settle();
-      reg_write(A_LAT_PLAIN, 32'd40);
+      reset_latency(A_LAT_PLAIN);
       if (!held.replied || held.launch <= item.c_last + admit_window)
         fail($sformatf("bench: key_drop port %0d had a free reply slot before its last request was decided", p));
       reg_read(A_COUNTERS + 12'(128 * p + 4 * 6), key_after);
@@ -4441,6 +4695,214 @@ module tsr_tb;
     check_counters("offset_write");
   endtask
 
+  // RUN: LATE READINGS
+
+  // A plain NTP request and a PTP Delay_Req end on the two ports a few cycles apart, with the
+  // class latencies at their reset values, and a TIME_ADDEND_NS write with a TIME_ADDEND_FRAC
+  // write pipelined behind it meets their admissions. The later request's time reading then
+  // waits for the other port's reading and for each addend load. Each trial moves the writes by
+  // one cycle against the requests. Both replies must be sent in their launch cycles, with the
+  // T2 and T3 of their readings.
+  //
+  // In the cases with other writes to the late reply's buffer, a request of the same port comes
+  // before the late one: a reply still being written, or an authenticated reply whose digest is
+  // written during the late reply's last words. Such a reply moves the port's free time F a wire
+  // time past the late reply's E, so a LINK_SPEED write flushes it before the late request is
+  // admitted and sets F back.
+  //
+  // The writes step the addend by 1 ns and then by 0.5 ns, up and down in turn, so that tod
+  // shows each load within a few cycles.
+
+  int late_trials = 0;
+  int late_sent = 0;
+  longint late_next = 0;   // first cycle for the next trial's requests
+
+  function automatic int request_beats(int kind, bit vlan);
+    int bytes = kind == KIND_PTP ? 86 : kind == KIND_NTP_AUTH ? 110 : 90;
+    return (bytes + (vlan ? 4 : 0) + 3) / 4;
+  endfunction
+
+  function automatic tsr_request late_request(int port, int kind, bit vlan, int client);
+    if (kind == KIND_PTP) return make_ptp(port, client, client % 2, vlan);
+    if (kind == KIND_NTP_AUTH) return make_ntp(port, client, kind, 9, vlan);
+    return make_ntp(port, client, kind, 0, vlan);
+  endfunction
+
+  // The last beat of the late request comes in cycle t, that of the other port's request
+  // distance cycles before, and the TIME_ADDEND_NS transfer starts in t + offset. An earlier
+  // request of the late port ends right before the late one (case 1) or gap cycles before it
+  // (case 2, authenticated).
+  task automatic late_trial(int case_number, int late_port, int late_kind, bit vlan, int distance, int offset,
+                            int gap);
+    int other_port = 1 - late_port;
+    int other_kind = late_kind == KIND_PTP ? KIND_NTP : KIND_PTP;
+    bit late_vlan = late_kind == KIND_PTP && vlan;
+    bit other_vlan = other_kind == KIND_PTP && vlan;
+    int late_beats = request_beats(late_kind, late_vlan);
+    int other_beats = request_beats(other_kind, other_vlan);
+    int client = 5000 + late_trials % 400;
+    bit up = late_trials % 2 == 0;
+    logic [11:0] addresses[$] = '{A_ADDEND_NS, A_ADDEND_FRAC};
+    logic [31:0] values[$] = '{up ? 32'd8 : 32'd7, up ? 32'hC0000000 : 32'h40000000};
+    longint starts[$];
+    longint ends[$];
+    longint f0;
+    longint c0;
+    longint t;
+    longint earlier_last;
+    real negedge_time;
+    rx_item late;
+    rx_item other;
+    rx_item earlier = null;
+    rx_item answered[2];
+    string text;
+
+    // The writes start at one phase of the two clocks, in core cycle c0. t leaves room for the
+    // first stamp, after the stamps of the previous trial, and for its free times.
+    t = max64(late_next, core_cycle + (case_number == 0 ? 40 : 180));
+    t = max64(t, longint'($ceil(next_sof_ok[late_port])) + late_beats + (case_number == 0 ? 0 : 144));
+    t = max64(t, longint'($ceil(next_sof_ok[other_port])) + distance + other_beats);
+    f0 = fabric_cycle + 2;
+    f0 += (3 - f0 % 3) % 3;
+    do begin
+      negedge_time = 1.8 + real'(f0 - 1) * fabric_period + fabric_period / 2.0;
+      c0 = longint'($floor((negedge_time - 0.5) / core_period)) + 1;
+      f0 += 3;
+    end while (c0 - offset < t || c0 < core_cycle + 10);
+    f0 -= 3;
+    t = c0 - offset;
+
+    // the earlier request's stamp comes a wire time before the late one's, its beats just ahead
+    if (case_number == 1) begin
+      earlier_last = t - late_beats;
+      earlier = send(late_port, late_request(late_port, late_kind, late_vlan, client + 1000), late_kind, 1'b0,
+                     t - late_beats - 144);
+      earlier.lead = int'(earlier_last - (t - late_beats - 144)) + 1 - late_beats;
+      earlier.force_mask = 1 << OUT_FLUSH;
+    end else if (case_number == 2) begin
+      earlier_last = t - gap;
+      earlier = send(late_port, late_request(late_port, KIND_NTP_AUTH, 1'b0, client + 1000), KIND_NTP_AUTH, 1'b0,
+                     t - late_beats - 144);
+      earlier.lead = int'(earlier_last - (t - late_beats - 144)) + 1 - request_beats(KIND_NTP_AUTH, 1'b0);
+      earlier.force_mask = 1 << OUT_FLUSH;
+    end
+    late = send(late_port, late_request(late_port, late_kind, late_vlan, client), late_kind, 1'b0, t - late_beats);
+    other = send(other_port, late_request(other_port, other_kind, other_vlan, client + 2000), other_kind, 1'b0,
+                 t - distance - other_beats);
+
+    // the flush after the earlier admission, over before the late request's last beat
+    if (earlier != null) begin
+      wait_until_cycle(earlier_last + 1);
+      reg_write(A_LINK_SPEED + 12'(128 * late_port), 32'd0);
+      if (earlier.c_last != earlier_last || xfer_core_start <= earlier_last || xfer_core_end >= t)
+        fail($sformatf("bench: late_reading LINK_SPEED write in cycles %0d to %0d, not between the last beats %0d and %0d",
+                       xfer_core_start, xfer_core_end, earlier.c_last, t));
+    end
+
+    while (fabric_cycle < f0 - 1) @(negedge clk_fabric);
+    reg_write_burst(addresses, values, starts, ends);
+    if (starts[0] != c0) fail("bench: late_reading addend writes did not start in the chosen cycle");
+    wait_until_cycle(t + longint'(max64(cfg.lat_plain, cfg.lat_ptp)) + 30);
+    if (late.c_last != t || other.c_last != t - distance)
+      fail($sformatf("bench: late_reading requests ended in cycles %0d and %0d, not %0d and %0d", late.c_last,
+                     other.c_last, t, t - distance));
+
+    late_trials++;
+    answered[0] = late;
+    answered[1] = other;
+    foreach (answered[i]) begin
+      if (answered[i].replied) begin
+        late_sent++;
+      end else begin
+        if (answered[i].kind == KIND_PTP) text = "PTP";
+        else text = "plain";
+        text = $sformatf("%s request %0d, last beat %0d", text, answered[i].id, answered[i].c_last);
+        if (case_number == 1)
+          text = {text, $sformatf(", after port %0d request %0d (last beat %0d)", late_port, earlier.id,
+                                  earlier.c_last)};
+        if (case_number == 2)
+          text = {text, $sformatf(", after port %0d authenticated request %0d (last beat %0d)", late_port, earlier.id,
+                                  earlier.c_last)};
+        fail($sformatf("late_reading: port %0d %s was not sent in its launch cycle; the other port's last beat %0d, TIME_ADDEND_NS write in cycles %0d to %0d, TIME_ADDEND_FRAC in %0d to %0d",
+                       answered[i].port, text, answered[1 - i].c_last, starts[0], ends[0], starts[1], ends[1]));
+        // counted as dropped at its launch, so that the run goes on
+        answered[i].mask = 1 << OUT_LAUNCH;
+      end
+    end
+    if (paths.size() != 0 || !time_known) fail("bench: late_reading did not find the addend loads on tod");
+    late_next = t + 140;
+  endtask
+
+  // One line a case: trials, replies sent and the rise of DROP_LAUNCH on both ports
+  task automatic late_summary(string name, int trials_before, int sent_before, logic [31:0] drops_before[2]);
+    logic [31:0] drops[2];
+    settle(100);
+    for (int p = 0; p < 2; p++) reg_read(A_COUNTERS + 12'(128 * p + 4 * 9), drops[p]);
+    $display("late_reading %s: %0d trials, %0d of %0d replies sent, DROP_LAUNCH rose by %0d and %0d", name,
+             late_trials - trials_before, late_sent - sent_before, 2 * (late_trials - trials_before),
+             drops[0] - drops_before[0], drops[1] - drops_before[1]);
+    if (drops[0] != drops_before[0] || drops[1] != drops_before[1])
+      fail($sformatf("late_reading %s: DROP_LAUNCH rose", name));
+    check_counters({"late_reading ", name});
+  endtask
+
+  task automatic run_late_reading();
+    logic [31:0] drops[2];
+    int trials;
+    int sent;
+    configure(1'b0);
+    provision(9, key_for(9, 1));
+    reg_expect(A_LAT_AUTH, {16'h0, reset_config.lat_auth}, "LAT_AUTH");
+    reg_expect(A_LAT_PLAIN, {16'h0, reset_config.lat_plain}, "LAT_PLAIN");
+    reg_expect(A_LAT_PTP, {16'h0, reset_config.lat_ptp}, "LAT_PTP");
+    reg_write(A_ADDEND_NS, 32'd7);
+    reg_write(A_ADDEND_FRAC, 32'h40000000);
+    time_set(base_seconds + 48'd60, 30'd999990000);
+
+    // THE READING AFTER THE OTHER PORT'S AND TWO ADDEND LOADS
+    // The PTP request ends last, 2 to 4 cycles after the plain one, since its reply has the
+    // least room.
+    trials = late_trials;
+    sent = late_sent;
+    for (int p = 0; p < 2; p++) reg_read(A_COUNTERS + 12'(128 * p + 4 * 9), drops[p]);
+    for (int late_port = 0; late_port < 2; late_port++)
+      for (int vlan = 0; vlan < 2; vlan++)
+        for (int distance = 2; distance <= 4; distance++)
+          for (int offset = -15; offset <= 1; offset++)
+            late_trial(0, late_port, KIND_PTP, vlan, distance, offset, 0);
+    late_summary("readings", trials, sent, drops);
+
+    // A REPLY OF THE SAME PORT STILL BEING WRITTEN
+    // The addend writes follow the flush, so they start 6 cycles before the last beat at the
+    // earliest.
+    trials = late_trials;
+    sent = late_sent;
+    for (int p = 0; p < 2; p++) reg_read(A_COUNTERS + 12'(128 * p + 4 * 9), drops[p]);
+    for (int late_port = 0; late_port < 2; late_port++)
+      for (int vlan = 0; vlan < 2; vlan++)
+        for (int offset = -6; offset <= 1; offset++)
+          late_trial(1, late_port, KIND_PTP, vlan, 2, offset, 0);
+    late_summary("reply being written", trials, sent, drops);
+
+    // A DIGEST OF THE SAME PORT
+    // The addend writes start with the late request's last beat, where its reading waits for
+    // both loads, and the authenticated request moves by one cycle a trial, so that its digest
+    // comes before, during and after the late reply's last words. The late request is the PTP
+    // or the plain one.
+    trials = late_trials;
+    sent = late_sent;
+    for (int p = 0; p < 2; p++) reg_read(A_COUNTERS + 12'(128 * p + 4 * 9), drops[p]);
+    for (int late_port = 0; late_port < 2; late_port++)
+      for (int kind = 0; kind < 2; kind++)
+        for (int gap = 26; gap <= 42; gap++)
+          late_trial(2, late_port, kind == 0 ? KIND_PTP : KIND_NTP, gap % 2, 2, 0, gap);
+    late_summary("digest", trials, sent, drops);
+
+    reg_write(A_ADDEND_NS, 32'd7);
+    reg_write(A_ADDEND_FRAC, 32'h849BA5E3);
+    time_set(base_seconds + 48'd70, 30'd999990000);
+  endtask
+
   // MAIN
 
   always @(posedge clk_core) begin
@@ -4462,10 +4924,12 @@ module tsr_tb;
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("seed=%d", seed));
     // three fabric cycles to four core cycles, so that a transfer can start at one phase
-    if (test_name == "keys" || test_name == "launch" || test_name == "header" || test_name == "pending_writes")
+    if (test_name == "keys" || test_name == "launch" || test_name == "header" || test_name == "pending_writes" ||
+        test_name == "late_reading")
       fabric_period = core_period * 4.0 / 3.0;
     void'($urandom(seed));
     cfg = new;
+    reset_config = new;
     limiter = new;
     source = new;
     base_seconds = 48'h00006A5B3C2D + 48'(seed);
@@ -4491,7 +4955,8 @@ module tsr_tb;
     power_on(test_name == "resets" ? 1 : test_name == "time" ? 2 : 0);
     if (test_name != "workload" && test_name != "latency" && test_name != "frames" && test_name != "limiter" &&
         test_name != "time" && test_name != "launch" && test_name != "keys" && test_name != "resets" &&
-        test_name != "header" && test_name != "key_drop" && test_name != "pending_writes")
+        test_name != "header" && test_name != "key_drop" && test_name != "pending_writes" &&
+        test_name != "late_reading")
     begin
       $display("BENCH FAIL unknown test %s", test_name);
       $finish;
@@ -4581,6 +5046,13 @@ module tsr_tb;
     @(start_run);
     if (test_name == "pending_writes") begin
       run_pending_writes();
+      finish_run();
+    end
+  end
+  initial begin
+    @(start_run);
+    if (test_name == "late_reading") begin
+      run_late_reading();
       finish_run();
     end
   end
