@@ -232,7 +232,7 @@ sets and 1PPS alignment never move. The engine takes 66 cycles an exchange and s
 admitted exchange in the cycle after admission or when it finishes the previous one; ``B``
 is that wait. With the reset value of ``LAT_AUTH`` (74) an authenticated reply is complete
 before its launch cycle. Under any traffic and register writes, every plain NTP reply is
-complete before its launch cycle from ``LAT_PLAIN`` 44 and every PTP reply from ``LAT_PTP`` 45,
+complete before its launch cycle from ``LAT_PLAIN`` 45 and every PTP reply from ``LAT_PTP`` 46,
 with or without a VLAN tag; the reset values (50) are above both. These values are needed when
 the time reading (below) comes 12 cycles late while, after a ``LINK_SPEED`` or ``EGRESS_LAT``
 write, the digest of a flushed authenticated reply of the port is written to its buffer. A
