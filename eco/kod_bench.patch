@@ -738,7 +738,7 @@
      hold_and_release(1'b1, 1'b0);
      wait_core_ready();
      reg_expect(A_LAT_AUTH, 32'd74, "LAT_AUTH after a write during the core reset");
-@@ -4925,7 +5479,7 @@
+@@ -4995,7 +5549,7 @@
      void'($value$plusargs("seed=%d", seed));
      // three fabric cycles to four core cycles, so that a transfer can start at one phase
      if (test_name == "keys" || test_name == "launch" || test_name == "header" || test_name == "pending_writes" ||
@@ -747,7 +747,7 @@
        fabric_period = core_period * 4.0 / 3.0;
      void'($urandom(seed));
      cfg = new;
-@@ -4956,7 +5510,7 @@
+@@ -5026,7 +5580,7 @@
      if (test_name != "workload" && test_name != "latency" && test_name != "frames" && test_name != "limiter" &&
          test_name != "time" && test_name != "launch" && test_name != "keys" && test_name != "resets" &&
          test_name != "header" && test_name != "key_drop" && test_name != "pending_writes" &&
@@ -756,7 +756,7 @@
      begin
        $display("BENCH FAIL unknown test %s", test_name);
        $finish;
-@@ -5056,5 +5610,14 @@
+@@ -5126,5 +5680,14 @@
        finish_run();
      end
    end

@@ -4715,6 +4715,7 @@ module tsr_tb;
 
   int late_trials = 0;
   int late_sent = 0;
+  int late_dropped[2] = '{0, 0};   // late PTP and plain replies dropped in their launch cycles as expected
   longint late_next = 0;   // first cycle for the next trial's requests
 
   function automatic int request_beats(int kind, bit vlan);
@@ -4731,9 +4732,9 @@ module tsr_tb;
   // The last beat of the late request comes in cycle t, that of the other port's request
   // distance cycles before, and the TIME_ADDEND_NS transfer starts in t + offset. An earlier
   // request of the late port ends right before the late one (case 1) or gap cycles before it
-  // (case 2, authenticated).
+  // (case 2, authenticated). With drop set, the late reply must be dropped in its launch cycle.
   task automatic late_trial(int case_number, int late_port, int late_kind, bit vlan, int distance, int offset,
-                            int gap);
+                            int gap, bit drop = 1'b0);
     int other_port = 1 - late_port;
     int other_kind = late_kind == KIND_PTP ? KIND_NTP : KIND_PTP;
     bit late_vlan = late_kind == KIND_PTP && vlan;
@@ -4787,6 +4788,7 @@ module tsr_tb;
       earlier.force_mask = 1 << OUT_FLUSH;
     end
     late = send(late_port, late_request(late_port, late_kind, late_vlan, client), late_kind, 1'b0, t - late_beats);
+    if (drop) late.force_mask = 1 << OUT_LAUNCH;
     other = send(other_port, late_request(other_port, other_kind, other_vlan, client + 2000), other_kind, 1'b0,
                  t - distance - other_beats);
 
@@ -4813,6 +4815,8 @@ module tsr_tb;
     foreach (answered[i]) begin
       if (answered[i].replied) begin
         late_sent++;
+      end else if (drop && answered[i] == late) begin
+        late_dropped[late_kind == KIND_PTP ? 0 : 1]++;
       end else begin
         if (answered[i].kind == KIND_PTP) text = "PTP";
         else text = "plain";
@@ -4897,6 +4901,72 @@ module tsr_tb;
         for (int gap = 26; gap <= 42; gap++)
           late_trial(2, late_port, kind == 0 ? KIND_PTP : KIND_NTP, gap % 2, 2, 0, gap);
     late_summary("digest", trials, sent, drops);
+
+    // THE SMALLEST LATENCIES
+    // From LAT_PLAIN 45 and LAT_PTP 46 every reply is complete before its launch cycle. The trials
+    // whose digest is written during the late reply's last words (gaps 29 to 35 for a PTP reply,
+    // 30 to 35 for a plain one), and one gap on each side, must send every reply there. One
+    // cycle lower, the late reply of such a trial (gaps 32 and 33) must be dropped in DROP_LAUNCH,
+    // and no other reply.
+    begin
+      logic [15:0] plain_smallest = 16'd45;
+      logic [15:0] ptp_smallest = 16'd46;
+      logic [31:0] after[2];
+      int low_trials;
+      int low_sent;
+      int dropped[2];
+      int expected[2] = '{0, 0};
+      trials = late_trials;
+      sent = late_sent;
+      for (int p = 0; p < 2; p++) reg_read(A_COUNTERS + 12'(128 * p + 4 * 9), drops[p]);
+      reg_write(A_LAT_PLAIN, {16'h0, plain_smallest});
+      reg_write(A_LAT_PTP, {16'h0, ptp_smallest});
+      for (int late_port = 0; late_port < 2; late_port++)
+        for (int kind = 0; kind < 2; kind++)
+          for (int gap = 28; gap <= 36; gap++)
+            late_trial(2, late_port, kind == 0 ? KIND_PTP : KIND_NTP, gap % 2, 2, 0, gap);
+      low_trials = late_trials - trials;
+      low_sent = late_sent - sent;
+      settle(100);
+      for (int p = 0; p < 2; p++) begin
+        reg_read(A_COUNTERS + 12'(128 * p + 4 * 9), after[p]);
+        if (after[p] != drops[p])
+          fail($sformatf("late_reading: DROP_LAUNCH of port %0d rose by %0d at LAT_PLAIN %0d and LAT_PTP %0d", p,
+                         after[p] - drops[p], cfg.lat_plain, cfg.lat_ptp));
+      end
+
+      // a PTP and a plain late reply on each port, the PTP request without and with a VLAN tag
+      trials = late_trials;
+      dropped = late_dropped;
+      reg_write(A_LAT_PLAIN, {16'h0, plain_smallest - 16'd1});
+      reg_write(A_LAT_PTP, {16'h0, ptp_smallest - 16'd1});
+      for (int late_port = 0; late_port < 2; late_port++)
+        for (int kind = 0; kind < 2; kind++)
+          for (int gap = 32; gap <= 33; gap++) begin
+            late_trial(2, late_port, kind == 0 ? KIND_PTP : KIND_NTP, gap % 2, 2, 0, gap, 1'b1);
+            expected[late_port]++;
+          end
+      settle(100);
+      for (int p = 0; p < 2; p++) begin
+        reg_read(A_COUNTERS + 12'(128 * p + 4 * 9), drops[p]);
+        if (drops[p] - after[p] != expected[p])
+          fail($sformatf("late_reading: DROP_LAUNCH of port %0d rose by %0d at LAT_PLAIN %0d and LAT_PTP %0d, expected %0d",
+                         p, drops[p] - after[p], cfg.lat_plain, cfg.lat_ptp, expected[p]));
+      end
+      for (int k = 0; k < 2; k++) dropped[k] = late_dropped[k] - dropped[k];
+      if (dropped[0] + dropped[1] != expected[0] + expected[1])
+        fail($sformatf("late_reading: %0d of %0d late replies dropped at LAT_PLAIN %0d and LAT_PTP %0d",
+                       dropped[0] + dropped[1], expected[0] + expected[1], cfg.lat_plain, cfg.lat_ptp));
+      $display("late_reading smallest latencies: %0d digest trials at LAT_PLAIN %0d and LAT_PTP %0d, %0d of %0d replies sent; %0d trials at %0d and %0d, %0d of %0d late replies dropped (%0d PTP, %0d plain), DROP_LAUNCH rose by %0d and %0d",
+               low_trials, plain_smallest, ptp_smallest, low_sent, 2 * low_trials, late_trials - trials,
+               cfg.lat_plain, cfg.lat_ptp, dropped[0] + dropped[1], expected[0] + expected[1], dropped[0],
+               dropped[1], drops[0] - after[0], drops[1] - after[1]);
+      reset_latency(A_LAT_PLAIN);
+      reset_latency(A_LAT_PTP);
+      reg_expect(A_LAT_PLAIN, {16'h0, reset_config.lat_plain}, "LAT_PLAIN");
+      reg_expect(A_LAT_PTP, {16'h0, reset_config.lat_ptp}, "LAT_PTP");
+      check_counters("late_reading smallest latencies");
+    end
 
     reg_write(A_ADDEND_NS, 32'd7);
     reg_write(A_ADDEND_FRAC, 32'h849BA5E3);
