@@ -21,7 +21,7 @@ export SDC_FILES = $(FLOW_SDC)
 export TMPDIR = /tmp
 
 .DELETE_ON_ERROR:
-.PHONY: ci bench synth scan floorplan global spares stitch place cts groute droute closure antenna final signoff handoff ci-flow check-sdc check-floorplan test-check-floorplan early image clean-flow FORCE
+.PHONY: ci bench synth scan floorplan global spares stitch place cts groute droute closure antenna hold final signoff handoff ci-flow check-sdc check-floorplan test-check-floorplan early image clean-flow FORCE
 
 # CONTINUOUS INTEGRATION
 ci: bench ci-flow test-check-floorplan check-test-entry test-check-test-entry
@@ -43,6 +43,7 @@ groute: $(OUT)/groute.odb
 droute: $(OUT)/droute.odb
 closure: $(OUT)/closure.odb
 antenna: $(OUT)/antenna.odb
+hold: $(OUT)/hold.odb
 final: $(OUT)/final.odb
 ci-flow: global spares check-sdc check-floorplan
 
@@ -137,8 +138,33 @@ $(OUT)/antenna.stamp: $(OUT)/closure.odb FORCE
 $(OUT)/antenna.odb: $(OUT)/antenna.stamp
 	$(call run,antenna,$(OPENROAD) flow/antenna.tcl)
 
-$(OUT)/final.stamp: $(OUT)/antenna.odb FORCE
-	$(call stamp,$(OUT)/antenna.odb flow/final.tcl flow/gds.py $(CLOCK_LIB))
+# Hold and removal judged one corner and one mode at a time, as sign-off does: each session
+# lists its endpoints below the margin, the repair puts a delay cell in front of them, and the
+# same sessions on the repaired database's extraction must find no endpoint below zero.
+HOLD_CORNERS = slow fast
+define hold_sessions
+@echo "$(1): one session for each corner and mode"
+@pids=""; for corner in $(HOLD_CORNERS); do for sdc in $(MODE_SDCS); do mode=$$(basename $$sdc .sdc); \
+  ( env THREADS=2 HOLD_PART=report HOLD_STAGE=$(2) HOLD_CORNER=$$corner HOLD_SDC=$$sdc $(3) \
+    HOLD_LIST=$(OUT)/reports/$(1)_$${corner}_$$mode.list $(OPENROAD) flow/hold.tcl \
+    > $(OUT)/logs/$(1)_$${corner}_$$mode.log 2>&1 ) & pids="$$pids $$!"; done; done; \
+status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+for log in $(OUT)/logs/$(1)_*.log; do grep -E "^hold: |FLOW FAIL|ERROR" $$log || { tail -n 5 $$log; status=1; }; done; \
+exit $$status
+endef
+
+$(OUT)/hold.stamp: $(OUT)/antenna.odb FORCE
+	$(call stamp,$(OUT)/antenna.odb $(MODE_SDCS) flow/extract.tcl flow/hold.tcl $(CLOCK_LIB))
+$(OUT)/hold.odb: $(OUT)/hold.stamp
+	@rm -f $(OUT)/reports/hold_*.list $(OUT)/logs/hold_*.log
+	$(call run,hold_extract,env EXTRACT_STAGE=antenna $(OPENROAD) flow/extract.tcl)
+	$(call hold_sessions,hold_report,antenna,)
+	$(call run,hold,env HOLD_PART=repair HOLD_LISTS="$$(ls $(OUT)/reports/hold_report_*.list)" $(OPENROAD) flow/hold.tcl)
+	$(call run,hold_extract_check,env EXTRACT_STAGE=hold $(OPENROAD) flow/extract.tcl)
+	$(call hold_sessions,hold_check,hold,HOLD_FAIL_BELOW=0)
+
+$(OUT)/final.stamp: $(OUT)/hold.odb FORCE
+	$(call stamp,$(OUT)/hold.odb flow/final.tcl flow/gds.py $(CLOCK_LIB))
 $(OUT)/final.odb: $(OUT)/final.stamp
 	$(call run,final,$(OPENROAD) flow/final.tcl)
 	$(call run,gds,env MACRO_MASTERS="$(MACRO_MASTERS)" $(PYTHON_EXE) flow/gds.py)

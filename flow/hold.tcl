@@ -1,0 +1,146 @@
+# HOLD ON THE ROUTED DATABASE, ONE CORNER AT A TIME
+# The clock tree stage and the closure repair hold with the slow and fast corners loaded in one
+# session. Port budgets count from a register's clock pin (the SDC's at_mean_arrival), and with
+# both corners loaded that pin's latency is mixed between them, so a path from an input port can
+# look met in the flow and miss at sign-off, which times each corner alone. This stage judges
+# every hold and removal check in each mode at each corner alone, on the antenna stage's
+# extraction, and puts a delay cell in front of every endpoint below the hold margin.
+#
+# HOLD_PART=report (HOLD_CORNER, HOLD_SDC, HOLD_LIST, HOLD_STAGE): one corner and one mode's
+# endpoints below the margin on HOLD_STAGE (antenna, or hold to check the result), written to
+# HOLD_LIST as "pin slack" lines. With HOLD_FAIL_BELOW the session fails if the worst slack is
+# below it.
+# HOLD_PART=repair (HOLD_LISTS): the union of the lists, one delay cell for the endpoints of
+# each net, legalized and routed incrementally, written as hold.odb.
+source flow/$::env(DESIGN)/setup.tcl
+source flow/$::env(DESIGN)/clock.tcl
+source flow/lib/flow.tcl
+
+set hold_cell sg13g2_dlygate4sd3_1   ;# about 0.3 ns at the fast corner, 0.8 ns at the slow
+set part $::env(HOLD_PART)
+
+if {$part eq "report"} {
+  set corner $::env(HOLD_CORNER)
+  set corners [dict create $corner [dict get $corners $corner]]
+  load_kit_corners
+  set stage [expr {[info exists ::env(HOLD_STAGE)] ? $::env(HOLD_STAGE) : "antenna"}]
+  read_db [stage_file $stage.odb]
+  set ::clock_tree_built 1
+  read_constraints $::env(HOLD_SDC)
+  read_spef -corner $corner [stage_file ${stage}_$corner.spef]
+  # Hold and removal checks alike, every endpoint below the margin
+  # The body runs inside the procedure, so the margin goes in as a value
+  with_output_to_variable text [list report_checks -path_delay min -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $hold_margin -format end]
+  set channel [open $::env(HOLD_LIST).rpt w]
+  puts $channel $text
+  close $channel
+  set channel [open $::env(HOLD_LIST) w]
+  set count 0
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+) \((\S+)\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> pin cell required arrival slack]} continue
+    puts $channel "$pin $slack"
+    incr count
+  }
+  close $channel
+  # The report's end lines are the only input: a report that lists none while STA finds a
+  # worse endpoint has not been read.
+  set worst [expr {[sta::worst_slack_cmd min] * 1e9}]
+  if {$count == 0 && $worst < $hold_margin} { fail "hold: worst slack $worst ns at $corner but no endpoint read" }
+  puts "hold: $stage $corner [file tail $::env(HOLD_SDC)]: $count endpoints below $hold_margin ns, worst [format %.3f $worst] ns"
+  if {[info exists ::env(HOLD_FAIL_BELOW)] && $worst < $::env(HOLD_FAIL_BELOW)} {
+    fail "hold: $stage $corner [file tail $::env(HOLD_SDC)] worst slack [format %.3f $worst] ns, below $::env(HOLD_FAIL_BELOW)"
+  }
+  exit
+}
+
+if {$part ne "repair"} { fail "hold: unknown part $part" }
+
+load_kit
+read_stage antenna.odb
+set_routing_layers -signal [join $signal_layers -]
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+# The endpoints of every list, with their worst slack
+set worst [dict create]
+foreach list $::env(HOLD_LISTS) {
+  if {![file exists $list]} { fail "hold: no endpoint list $list" }
+  set channel [open $list]
+  foreach line [split [read $channel] \n] {
+    if {$line eq ""} continue
+    if {[llength $line] != 2} { fail "hold: unread line '$line' in $list" }
+    lassign $line pin slack
+    if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} { dict set worst $pin $slack }
+  }
+  close $channel
+}
+
+# One delay cell for the endpoints of each net, placed at their centre
+set groups [dict create]
+dict for {pin slack} $worst {
+  set found [sta::find_pin $pin]
+  if {$found eq "NULL" || $found eq ""} { fail "hold: no pin $pin in the database" }
+  set iterm [sta::sta_to_db_pin $found]
+  dict lappend groups [[$iterm getNet] getName] $found
+  puts "hold: $pin worst slack $slack ns"
+}
+
+# Every cell's place and master before the changes
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $places
+}
+
+remove_fillers
+set before [cell_places]
+global_route -start_incremental
+set added 0
+set dirty [dict create]
+dict for {net pins} $groups {
+  set iterms [lmap pin $pins { sta::sta_to_db_pin $pin }]
+  set xs [lmap iterm $iterms { lindex [$iterm getAvgXY] 1 }]
+  set ys [lmap iterm $iterms { lindex [$iterm getAvgXY] 2 }]
+  set x [expr {[::tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+  set y [expr {[::tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+  set name "hold_delay_[incr added]"
+  insert_buffer -buffer_cell $hold_cell -load_pins $pins -location [list $x $y] \
+    -buffer_name $name -net_name ${name}_net
+  dict set dirty $net 1
+  # The cell as created, since insert_buffer may number its name
+  set created [[[lindex $iterms 0] getNet] getFirstOutput]
+  dict set dirty [[[lindex $iterms 0] getNet] getName] 1
+  puts "hold: [[$created getInst] getName] ($hold_cell) before [llength $iterms] pins of $net"
+}
+detailed_placement
+global_connect
+
+# The wires of every net of a moved cell or an added one are routed again
+set moved {}
+dict for {name place} [cell_places] {
+  if {![dict exists $before $name] || [dict get $before $name] ne $place} { lappend moved [$block findInst $name] }
+}
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set dirty [$net getName] 1 }
+  }
+}
+foreach name [dict keys $dirty] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "hold: $added delay cells, [llength $moved] cells added or moved, [dict size $dirty] nets routed again"
+global_route -end_incremental -allow_congestion
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+detailed_route -droute_end_iter $route_iterations -output_drc [report_file hold.drc.rpt] -verbose 1
+set antenna_nets [check_antennas -report_file [report_file hold.antenna.rpt]]
+puts "hold: nets with antenna violations: $antenna_nets"
+if {![string is integer -strict $antenna_nets] || $antenna_nets != 0} { fail "hold: antenna violations after routing" }
+check_supplies {VDD VSS}
+write_db [stage_file hold.odb]
