@@ -566,6 +566,14 @@ wire. The paths that set the design are these:
 - Every output port is driven from a flop near its pin, and every input reaches its first flop
   near its pin through little logic.
 
+The clock tree stage and the closure repair hold with the slow and fast corners loaded in one
+session. A port budget counts from a register's clock pin, whose latency is then mixed between
+the two corners, so a path from an input port can look met there and miss when each corner is
+timed alone, as sign-off does. The last stage before the final database (flow/hold.tcl) therefore
+judges every hold and removal check one corner and one mode at a time on the routed database's
+extraction, puts a delay cell in front of each endpoint below the 0.03 ns margin, routes the
+change, and fails if the same sessions then find an endpoint below zero.
+
 Floorplan
 ---------
 

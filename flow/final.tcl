@@ -2,7 +2,7 @@ source flow/$::env(DESIGN)/setup.tcl
 source flow/$::env(DESIGN)/clock.tcl
 source flow/lib/flow.tcl
 load_kit
-read_db [stage_file hold.odb]
+read_db [stage_file [expr {[info exists ::env(FINAL_IN)] ? $::env(FINAL_IN) : "hold.odb"}]]
 global_connect
 
 # CHECKS

@@ -85,7 +85,7 @@ $(ECO_OUT)/antenna.odb: $(ECO_OUT)/eco.stamp
 
 $(ECO_OUT)/final.odb: $(ECO_OUT)/antenna.odb flow/final.tcl flow/gds.py
 	@echo "eco_final: flow/final.tcl"
-	@env FLOW_OUT=$(ECO_OUT) $(OPENROAD) flow/final.tcl > $(ECO_OUT)/logs/final.log 2>&1 \
+	@env FLOW_OUT=$(ECO_OUT) FINAL_IN=antenna.odb $(OPENROAD) flow/final.tcl > $(ECO_OUT)/logs/final.log 2>&1 \
 	  || { grep -E "FLOW FAIL|ERROR|Error" $(ECO_OUT)/logs/final.log | tail -n 20; exit 1; }
 	@echo "eco_gds: flow/gds.py"
 	@env FLOW_OUT=$(ECO_OUT) MACRO_MASTERS="$(MACRO_MASTERS)" $(PYTHON_EXE) flow/gds.py > $(ECO_OUT)/logs/gds.log 2>&1 \
