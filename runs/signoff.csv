@@ -1,19 +1,19 @@
 name,figure,value
 tsr,bench_answered_pct,100
 tsr,bench_auth_latency_cycles,78
-tsr,cell_area_um2,1.87715e+06
+tsr,cell_area_um2,1.87984e+06
 tsr,core_area_um2,5.11037e+06
 tsr,die_area_um2,5.43256e+06
 tsr,excepted_endpoints,1400
 tsr,exceptions,16
-tsr,hold_slack_ns,0.029452
+tsr,hold_slack_ns,0.030424
 tsr,max_delays_ns,7.5
 tsr,period_ns,7.518
-tsr,power_mw,54.5616
-tsr,setup_slack_ns,0.606166
+tsr,power_mw,55.3121
+tsr,setup_slack_ns,0.566393
 tsr,synth_cells,77793
 tsr,timed_endpoints,80076
-tsr,wire_length_um,8.01735e+06
+tsr,wire_length_um,8.01568e+06
 tsr_eco,bench_answered_pct,100
 tsr_eco,bench_auth_latency_cycles,78
 tsr_eco,cell_area_um2,1.88025e+06

@@ -34,7 +34,7 @@ set text [read $channel]
 close $channel
 
 # FIND THE FLOP
-# Output buffers and assignments may sit between the flop and the port.
+# Output buffers, hold delay cells and assignments may sit between the flop and the port.
 set net mac0_tx_tvalid
 while 1 {
   if {[regexp "assign\\s+[quote $net]\\s*=\\s*(\[^;\]*?)\\s*;" $text -> source]} {
@@ -44,7 +44,7 @@ while 1 {
   lassign [driver $text $net] first last
   set statement [string range $text $first $last]
   regexp {^\s*(\S+)\s+(\S+)} $statement -> type name
-  if {[string match sg13g2_buf_* $type]} {
+  if {[string match sg13g2_buf_* $type] || [string match sg13g2_dlygate* $type]} {
     set net [pin $statement A]
   } elseif {[string match sg13g2_*dfrbp*_* $type]} {
     break

@@ -16,30 +16,26 @@ the center, MAC pins on the north edge and host pins on the south edge.
 
 ## Targets and results
 
-Both revisions are signed off in the recorded run of this pass (*Sixth routed pass* in runs/,
-and runs/signoff.csv): the flow of a fresh clone of commit `ed5e75f` with an empty build
-folder, then `make signoff THREADS=8 RECORD=1` in that clone at commit `22ae758` (brought to
-`86992c9` during the revision's sign-off run), whose changes touch no flow input, so the
-stages were reused by their content stamps. **SIGNOFF PASS tsr** (28 checks passed) and
-**SIGNOFF PASS tsr_eco** (29 checks passed). Every project check
-passes on both revisions; the test-mode entry check on the base failed in the make on antenna
-diodes, which it counted as ends of the clear's cone, and passed on the same database once
-commit `86992c9` mended that (the revision's ran with the mend). signoff/pending lists the
-metal-only revision, which is not built.
+Seventh routed pass (runs/route_seventh.rst): the base of commit `418431b` with the hold stage of
+commit `45b9b7b` is signed off, **SIGNOFF PASS tsr** (28 checks passed): setup +0.566 / +2.315 /
++3.159 ns (slow, typical, fast), hold +0.106 / +0.063 / +0.030 ns, 98,945 placed cells, 59.01%
+utilization, 55.3 mW, worst load 284.9 fF. Not yet recorded for it: the all-layer ECO
+revision's sign-off (running when the session ended), `make scan-sim` (one entry fails,
+signoff/pending) and `test-xsim` (its case script was mended after the run). The table below is
+still the sixth pass's, whose base and ECO revision (RTL of `ed5e75f`) both signed off; those
+databases carry the latency fault that `418431b` mends.
 
-The shipped revisions are the base and the all-layer ECO revision of this run (RTL and flow
-of commit `ed5e75f`, which later commits leave unchanged). The ECO revision answers over-limit NTP clients with a
+The shipped revisions of the sixth pass were the base and the all-layer ECO revision (RTL and flow
+of commit `ed5e75f`). The ECO revision answers over-limit NTP clients with a
 RATE kiss-of-death (signed for authenticated clients). Its change list (flow/tsr/eco.tcl),
 applied to the base's routed database, added 259 instances (flags 40, decision 9, header
 overrides 172, identity 7, buffers 30, and one antenna diode) and moved none, against at most
-300; it takes the base's two spare occupancy flops. Sign-off counts 258 added, without the
-diode. `equiv` and `rtl` pass against the patched RTL and its synthesis, and `frozen` finds no
-change to placement, clock tree, ports, pins, pin order, outline or TopMetal1.
+300; it takes the base's two spare occupancy flops. The metal-only change scripts
+(`make eco eco-signoff ECO_MODE=metal`, signoff/tsr_eco_metal.toml) stay in the tree outside
+make signoff and CI; they last bound every cell on the trial base of commit `fe152cb` and stop at
+binding on the bases since.
 
-Release 1.1 (commit `4b54c26`, recorded in *Fifth routed pass*) and release 1.0 (commit
-`c2df518`) were the earlier passes' runs; release 1.1's RTL has the four faults mended below.
-
-Every figure below is from the recorded run.
+Every figure in the table is from the sixth pass's recorded run.
 
 | target | specification | base | ECO revision | run |
 |---|---|---|---|---|
@@ -100,6 +96,13 @@ changes after it each have a failing case as their reason:
     check-test-entry`), and no key commit starts once the core has seen test mode (design
     review RM-1, `make scan-sim` with a commit in flight). The integration notes ask for four
     edges of each clock between raising `test_mode` and the first shift.
+- Commit `418431b` raises the reset values of `LAT_PLAIN` and `LAT_PTP` from 40 to 50. At 40 a
+  PTP reply whose time reading came 12 cycles late (behind the other port's reading and two
+  `TIME_ADDEND` writes) was dropped in `DROP_LAUNCH`. Every plain reply is complete before its
+  launch from `LAT_PLAIN` 45 and every PTP reply from `LAT_PTP` 46, the worst case being a late
+  reading while the digest of a flushed authenticated reply of the port is written
+  (`+test=late_reading`, which fails at the old reset values; *Admission and launch* in
+  doc/interface.rst).
 
 The ECO revision's RTL change is a patch, eco/kod.patch, that make applies to a copy.
 
@@ -153,16 +156,9 @@ Open and noticed:
 - The worst load is 294.9 fF on `u_host.lim_seed[1]` at the slow corner, against 300.
 - Hold at the fast corner is +0.029 ns, on the scan link `u_host.g_port[1].u_ingress_lat.q[5]`
   to `u_host.clock_id_hi[2]`.
-- Comments in flow/place.tcl, flow/closure.tcl and constraints/tsr_func.sdc still say that the
-  functional constraints make the key clear nets constant. Since the mend they are timed
-  there from the entry flops. The comments were left so that the recorded run's flow inputs
-  stay as they were; the next change of those files should correct them.
 - After a flush whose last sent reply's wire time ended in the cycle before it, `F` is set to
   that end instead of `w`. No launch can tell the difference, since every later `E` lies after
   `w`.
-- The plan's table of the authenticated exchange puts admission one cycle after the last beat
-  and T2 and T3 in the slot 19 cycles after it; the RTL admits three cycles after the last beat
-  and writes them by `a + 21`. The measured latency (78 cycles) is within the target of 81.
 - The flow's OpenSTA counts antenna diodes in a net's fanout, and sign-off does not, so the
   flow's fanout repair can add a buffer that sign-off would not ask for.
 
