@@ -139,8 +139,10 @@ $(OUT)/antenna.odb: $(OUT)/antenna.stamp
 	$(call run,antenna,$(OPENROAD) flow/antenna.tcl)
 
 # Hold and removal judged one corner and one mode at a time, as sign-off does: each session
-# lists its endpoints below the margin, the repair puts a delay cell in front of them, and the
-# same sessions on the repaired database's extraction must find no endpoint below zero.
+# lists its endpoints below the margin and the drivers above the slew margin, the repair puts a
+# buffer after each such driver and a delay cell in front of the endpoints, and the same sessions
+# on the repaired database's extraction must find no endpoint below zero, no setup slack below
+# zero and no driver above the slew margin.
 HOLD_CORNERS = slow fast
 define hold_sessions
 @echo "$(1): one session for each corner and mode"
@@ -156,12 +158,25 @@ endef
 $(OUT)/hold.stamp: $(OUT)/antenna.odb FORCE
 	$(call stamp,$(OUT)/antenna.odb $(MODE_SDCS) flow/extract.tcl flow/hold.tcl $(CLOCK_LIB))
 $(OUT)/hold.odb: $(OUT)/hold.stamp
-	@rm -f $(OUT)/reports/hold_*.list $(OUT)/logs/hold_*.log
+	@rm -f $(OUT)/reports/hold_*.list $(OUT)/reports/hold_*.list.slew $(OUT)/logs/hold_*.log
 	$(call run,hold_extract,env EXTRACT_STAGE=antenna $(OPENROAD) flow/extract.tcl)
 	$(call hold_sessions,hold_report,antenna,)
-	$(call run,hold,env HOLD_PART=repair HOLD_LISTS="$$(ls $(OUT)/reports/hold_report_*.list)" $(OPENROAD) flow/hold.tcl)
+	$(call run,hold,env HOLD_PART=repair HOLD_LISTS="$$(ls $(OUT)/reports/hold_report_*.list)" \
+	  HOLD_SLEW_LISTS="$$(ls $(OUT)/reports/hold_report_*.list.slew)" $(OPENROAD) flow/hold.tcl)
 	$(call run,hold_extract_check,env EXTRACT_STAGE=hold $(OPENROAD) flow/extract.tcl)
 	$(call hold_sessions,hold_check,hold,HOLD_FAIL_BELOW=0)
+
+# The check sessions must fail on the antenna stage's database, which the repair has not seen:
+# it has endpoints below zero and drivers above the slew margin.
+.PHONY: test-hold-check
+test-hold-check:
+	@if $(MAKE) --no-print-directory hold-case-sessions > $(OUT)/logs/hold_case.log 2>&1; then \
+	  echo "hold_case: the check sessions passed the antenna stage's database"; exit 1; fi; \
+	grep -E "FLOW FAIL: hold: antenna .*(below 0|slew margin)" $(OUT)/logs/hold_case_*.log \
+	  || { echo "hold_case: no hold or slew failure"; exit 1; }
+.PHONY: hold-case-sessions
+hold-case-sessions:
+	$(call hold_sessions,hold_case,antenna,HOLD_FAIL_BELOW=0)
 
 $(OUT)/final.stamp: $(OUT)/hold.odb FORCE
 	$(call stamp,$(OUT)/hold.odb flow/final.tcl flow/gds.py $(CLOCK_LIB))
@@ -177,7 +192,7 @@ $(OUT)/final.odb: $(OUT)/final.stamp
 # after another beside the sign-off run, each into a log of its own that is shown when both end;
 # the clock checks read the sign-off run's extracted parasitics of each corner, so they come last.
 SIGNOFF_PARASITICS = $(if $(SIGNOFF_OUT),$(SIGNOFF_OUT),build/signoff/$(DESIGN))/parasitics
-OWN_CHECKS_BESIDE ?= check-floorplan check-tm2 scan-sim xsim test-checks test-scan-sim test-xsim test-check-test-entry
+OWN_CHECKS_BESIDE ?= check-floorplan check-tm2 scan-sim xsim test-checks test-scan-sim test-xsim test-check-test-entry test-hold-check
 OWN_CHECKS_AFTER ?= check-layout check-test-entry
 OWN_CHECK_ARGS = CHECK_ODB=$(OUT)/final.odb LAYOUT_ODB=$(OUT)/final.odb \
   SPEF_SLOW=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef SPEF_TYP=$(SIGNOFF_PARASITICS)/typ_1p20V_25C.spef \

@@ -574,6 +574,12 @@ judges every hold and removal check one corner and one mode at a time on the rou
 extraction, puts a delay cell in front of each endpoint below the 0.03 ns margin, routes the
 change, and fails if the same sessions then find an endpoint below zero.
 
+The same stage keeps every net 20% inside the standard cells' slew limit (2.507 ns) at each
+corner. The closure repair buffers a driver only when its net breaks the limit, so a long net can
+leave routing just under it, and an ECO that routes the nets over its new cells again can push it
+over. Each driver above 2.006 ns gets a buffer beside it, and the check sessions fail if one is
+left or if setup slack falls below zero.
+
 Floorplan
 ---------
 
