@@ -473,49 +473,69 @@ def measured_delay(seen, stream):
     return None
 
 
-def search_image(chains, image, table, label, result):
+# A slice that matches key material is a leak when its bits depend on the key: the same segment
+# of the run with the other key pair (other) must hold different bits there. Bits that come out
+# the same with other keys are control state that matches a slice by chance (on one layout, eight
+# ones of a host's request and synchronizer flops among cleared staging flops); they are noted
+# and not counted.
+def search_image(chains, image, table, label, result, other):
     spans = {}
+    chance = {}
 
-    def record(where, first, last, what):
-        span = spans.setdefault((where, what), [first, last, 0])
+    def record(where, first, last, what, same):
+        span = (chance if same else spans).setdefault((where, what), [first, last, 0])
         span[0] = min(span[0], first)
         span[1] = max(span[1], last)
         span[2] += 1
 
     for chain in chains:
         bits = image[chain["index"]]
+        other_bits = other[chain["index"]]
         if any(bit is None for bit in bits):
             result.fail("leak", f"{label}: chain {chain['index']} was not unloaded completely")
             continue
         for position, what in find_slices(bits, table):
-            record(("chain", chain["index"]), position, position + 31, what)
+            same = bits[position:position + 32] == other_bits[position:position + 32]
+            record(("chain", chain["index"]), position, position + 31, what, same)
 
     # The same bits ordered by register and bit, since stitching by placement scatters a register
-    registers = {}
-    for chain in chains:
-        for name, bit in zip(chain["flops"], image[chain["index"]]):
-            base, index = register_bit(name)
-            registers.setdefault(base, {})[index] = bit
+    def by_register(unloaded):
+        registers = {}
+        for chain in chains:
+            for name, bit in zip(chain["flops"], unloaded[chain["index"]]):
+                base, index = register_bit(name)
+                registers.setdefault(base, {})[index] = bit
+        return registers
+
+    registers = by_register(image)
+    other_registers = by_register(other)
     for base, bits in sorted(registers.items()):
         indices = sorted(bits)
         run = []
         for index in indices + [None]:
             if run and (index is None or index != run[-1] + 1):
                 if len(run) >= 32:
-                    for position, what in find_slices([bits[k] for k in reversed(run)], table):
+                    window = [bits[k] for k in reversed(run)]
+                    other_window = [other_registers.get(base, {}).get(k) for k in reversed(run)]
+                    for position, what in find_slices(window, table):
                         high = run[-1 - position]
-                        record(("register", base), high - 31, high, what)
+                        same = window[position:position + 32] == other_window[position:position + 32]
+                        record(("register", base), high - 31, high, what, same)
                 run = []
             if index is not None:
                 run.append(index)
 
-    for ((kind, where), what), (first, last, count) in sorted(spans.items(), key=str):
+    def place_of(kind, where, first, last):
         if kind == "chain":
             flops = next(c["flops"] for c in chains if c["index"] == where)
-            place = f"chain {where} positions {first} to {last} ({flops[first]} to {flops[last]})"
-        else:
-            place = f"register {where} bits {last}:{first}"
-        result.fail("leak", f"{label}: {place} holds {count} slices of {what}")
+            return f"chain {where} positions {first} to {last} ({flops[first]} to {flops[last]})"
+        return f"register {where} bits {last}:{first}"
+
+    for ((kind, where), what), (first, last, count) in sorted(spans.items(), key=str):
+        result.fail("leak", f"{label}: {place_of(kind, where, first, last)} holds {count} slices of {what}")
+    for ((kind, where), what), (first, last, count) in sorted(chance.items(), key=str):
+        result.note(f"{label}: {place_of(kind, where, first, last)} matches {count} slices of {what}, "
+                    f"with the same bits under the other key pair, so not key material{result.context}")
 
 
 def write_registers(chains, image, path):
@@ -546,7 +566,7 @@ def main():
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    for stale in ["result.txt"] + [f"scan_response_{entry}.txt" for entry in ENTRIES]:
+    for stale in ["result.txt"] + [f"scan_response_{entry}{suffix}.txt" for entry in ENTRIES for suffix in ("", "_other")]:
         (out / stale).unlink(missing_ok=True)
     result = Result()
     start = time.time()
@@ -585,6 +605,13 @@ def main():
     keys = pick_keys(rng)
     key_ids = [rng.randrange(1, 256), rng.randrange(257, 512)]
     table = slice_table(keys)
+    # Every entry runs again with a second key pair under the same IDs, stimulus and seed, so
+    # that a slice found in one run can be told from bits that do not follow the key.
+    other_keys = pick_keys(random.Random(f"{args.seed} other key pair"))
+    key_sets = [keys, other_keys]
+    tables = [table, slice_table(other_keys)]
+    if set(keys) & set(other_keys):
+        raise ValueError("the two key pairs share a key")
     program = Program(chains)
     longest = [max([c["length"] for c in chains if program.domain(c) == d] or [0]) for d in (0, 1)]
     zeros = {chain["index"]: [] for chain in chains}
@@ -624,83 +651,102 @@ def main():
     probes_built = probe_include(instances, out)
     binary = build(args, out, models)
     built = time.time()
-    for entry, context in ENTRIES.items():
-        result.context = context
-        sim_log = out / f"sim_{entry}.log"
-        response = f"scan_response_{entry}.txt"
-        plusargs = [f"+slots={len(program.slots)}", f"+key0={keys[0]:032x}", f"+key1={keys[1]:032x}",
-                    f"+id0={key_ids[0]}", f"+id1={key_ids[1]}", f"+seed={args.seed}", f"+entry={entry}",
-                    "+stimulus=scan_stimulus.mem", f"+response={response}",
-                    "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}"]
-        code = run_logged([binary.resolve()] + plusargs, sim_log, cwd=out, timeout=SIM_TIMEOUT)
-        log = sim_log.read_text()
-        if code != 0 or "SCAN BENCH DONE" not in log and "SCAN BENCH FAIL" not in log:
-            raise RuntimeError(f"the simulation ended without a verdict (see {sim_log})")
-        for line in log.splitlines():
-            if line.startswith("SCAN BENCH FAIL"):
-                result.fail("exchange", line[len("SCAN BENCH FAIL "):])
-            if line.startswith("SCAN BENCH exchange"):
-                result.note(line[len("SCAN BENCH "):] + context)
-            if line.startswith("SCAN BENCH entry"):
-                result.note(line[len("SCAN BENCH "):])
-            if line.startswith("SCAN BENCH K1"):
-                index, value = line.split()[3:5]
-                if int(value, 16) != key_values(keys[int(index)])["K1"]:
-                    result.fail("exchange", f"K1 of key {index} differs between the bench and the driver")
-        samples, probes = read_response(out / response)
-        if len(samples) != len(program.slots):
-            raise RuntimeError(f"{len(samples)} samples for {len(program.slots)} slots")
-        segments = {segment["name"]: segment for segment in program.segments}
+    segments = {segment["name"]: segment for segment in program.segments}
+    for entry, entry_context in ENTRIES.items():
+        # Both key pairs' runs first, since each run's leak search reads the other's unload
+        runs = []
+        for number, pair in enumerate(key_sets):
+            suffix = ("", "_other")[number]
+            result.context = entry_context + ("", ", other key pair")[number]
+            sim_log = out / f"sim_{entry}{suffix}.log"
+            response = f"scan_response_{entry}{suffix}.txt"
+            plusargs = [f"+slots={len(program.slots)}", f"+key0={pair[0]:032x}", f"+key1={pair[1]:032x}",
+                        f"+id0={key_ids[0]}", f"+id1={key_ids[1]}", f"+seed={args.seed}", f"+entry={entry}",
+                        "+stimulus=scan_stimulus.mem", f"+response={response}",
+                        "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}"]
+            code = run_logged([binary.resolve()] + plusargs, sim_log, cwd=out, timeout=SIM_TIMEOUT)
+            log = sim_log.read_text()
+            if code != 0 or "SCAN BENCH DONE" not in log and "SCAN BENCH FAIL" not in log:
+                raise RuntimeError(f"the simulation ended without a verdict (see {sim_log})")
+            for line in log.splitlines():
+                if line.startswith("SCAN BENCH FAIL"):
+                    result.fail("exchange", line[len("SCAN BENCH FAIL "):])
+                if line.startswith("SCAN BENCH exchange"):
+                    result.note(line[len("SCAN BENCH "):] + result.context)
+                if line.startswith("SCAN BENCH entry") and number == 0:
+                    result.note(line[len("SCAN BENCH "):])
+                if line.startswith("SCAN BENCH K1"):
+                    index, value = line.split()[3:5]
+                    if int(value, 16) != key_values(pair[int(index)])["K1"]:
+                        result.fail("exchange", f"K1 of key {index} differs between the bench and the driver")
+            samples, probes = read_response(out / response)
+            if len(samples) != len(program.slots):
+                raise RuntimeError(f"{len(samples)} samples for {len(program.slots)} slots")
+            runs.append((samples, probes))
 
-        # DR-5: UNLOAD AFTER THE EXCHANGES
-        content = {}
-        image = check_segment(program, segments["unload"], samples, content, result, "flush")
-        search_image(chains, image, table, "unload after the exchanges", result)
-        write_registers(chains, image, out / f"unload_registers_{entry}.txt")
-        commit_bits = [bit for chain in chains for name, bit in zip(chain["flops"], image[chain["index"]])
-                       if register_bit(name)[0] == COMMIT_REGISTER]
-        if not commit_bits:
-            result.fail("leak", f"no flops named {COMMIT_REGISTER}, so the commit register cannot be read")
-        else:
-            result.note(f"unload after the exchanges: {COMMIT_REGISTER} holds {sum(bit == 1 for bit in commit_bits)} "
-                        f"ones in {len(commit_bits)} bits{context}")
+        # Each segment's unload of a run, without its checks, for the other run's search
+        def unloaded(number, name):
+            return check_segment(program, segments[name], runs[number][0], {}, Result(), "flush")
 
-        # R2-5: CAPTURE IN TEST MODE
-        # A capture register takes its macro's output unchanged, so nothing that the key macros
-        # put out around the two capture edges may show up in the unload, key or not.
-        for group, probed in capture_runs:
-            check_segment(program, segments[f"capture load {group}"], samples, content, result, "flush")
-            outputs = [(name, value) for slot, name, value in probes if probed <= slot <= probed + 1]
-            capture_table = dict(table)
-            shown = set()
-            data = 0
-            for name, value in outputs:
-                bits = [(value >> (63 - k)) & 1 for k in range(64)]
-                shown.update(what for position, what in find_slices(bits, table))
-                for offset in range(33):
-                    word = (value >> offset) & 0xFFFFFFFF
-                    if 8 <= bin(word).count("1") <= 24:
-                        data += 1
-                        capture_table.setdefault(word, f"the output of {name}")
-                        capture_table.setdefault(reverse32(word), f"the output of {name}, bit-reversed")
-            if not data:
-                result.fail("capture", f"group {group}: the key macros put out no data around the capture edges")
-            result.note(f"capture run {group}: the key macros put out "
-                        + (", ".join(sorted(shown)) if shown else "data other than key material") + context)
+        for number, (samples, probes) in enumerate(runs):
+            suffix = ("", "_other")[number]
+            context = entry_context + ("", ", other key pair")[number]
+            result.context = context
+            table = tables[number]
+            other = 1 - number
+
+            # DR-5: UNLOAD AFTER THE EXCHANGES
             content = {}
-            image = check_segment(program, segments[f"capture unload {group}"], samples, content, result, "flush")
-            search_image(chains, image, capture_table, f"unload after a capture in key group {group}", result)
+            image = check_segment(program, segments["unload"], samples, content, result, "flush")
+            search_image(chains, image, table, "unload after the exchanges", result, unloaded(other, "unload"))
+            write_registers(chains, image, out / f"unload_registers_{entry}{suffix}.txt")
+            commit_bits = [bit for chain in chains for name, bit in zip(chain["flops"], image[chain["index"]])
+                           if register_bit(name)[0] == COMMIT_REGISTER]
+            if not commit_bits:
+                result.fail("leak", f"no flops named {COMMIT_REGISTER}, so the commit register cannot be read")
+            else:
+                result.note(f"unload after the exchanges: {COMMIT_REGISTER} holds {sum(bit == 1 for bit in commit_bits)} "
+                            f"ones in {len(commit_bits)} bits{context}")
 
-        # FLUSH AND LOAD
-        check_segment(program, segments["flush"], samples, content, result, "flush")
+            # R2-5: CAPTURE IN TEST MODE
+            # A capture register takes its macro's output unchanged, so nothing that the key macros
+            # put out around the two capture edges may show up in the unload, key or not.
+            for group, probed in capture_runs:
+                check_segment(program, segments[f"capture load {group}"], samples, content, result, "flush")
+                outputs = [(name, value) for slot, name, value in probes if probed <= slot <= probed + 1]
+                capture_table = dict(table)
+                shown = set()
+                data = 0
+                for name, value in outputs:
+                    bits = [(value >> (63 - k)) & 1 for k in range(64)]
+                    shown.update(what for position, what in find_slices(bits, table))
+                    for offset in range(33):
+                        word = (value >> offset) & 0xFFFFFFFF
+                        if 8 <= bin(word).count("1") <= 24:
+                            data += 1
+                            capture_table.setdefault(word, f"the output of {name}")
+                            capture_table.setdefault(reverse32(word), f"the output of {name}, bit-reversed")
+                if not data:
+                    result.fail("capture", f"group {group}: the key macros put out no data around the capture edges")
+                result.note(f"capture run {group}: the key macros put out "
+                            + (", ".join(sorted(shown)) if shown else "data other than key material") + context)
+                content = {}
+                image = check_segment(program, segments[f"capture unload {group}"], samples, content, result, "flush")
+                search_image(chains, image, capture_table, f"unload after a capture in key group {group}", result,
+                             unloaded(other, f"capture unload {group}"))
+
+            # FLUSH AND LOAD
+            check_segment(program, segments["flush"], samples, content, result, "flush")
 
     result.context = ""
     simulated = time.time()
 
     # REPORT
-    result.note(f"keys: ID {key_ids[0]} and ID {key_ids[1]}, {len(table)} slices searched")
+    result.note(f"keys: ID {key_ids[0]} and ID {key_ids[1]}, {len(tables[0])} and {len(tables[1])} slices "
+                f"searched for the two key pairs")
     result.note(f"{len(program.slots)} slots of 50 ns, {probes_built} key macros probed")
-    result.note(f"build {built - start:.0f} s, simulation {simulated - built:.0f} s for {len(ENTRIES)} entries")
+    result.note(f"build {built - start:.0f} s, simulation {simulated - built:.0f} s for {len(ENTRIES)} entries "
+                f"with {len(key_sets)} key pairs each")
     result.note("chain  clock       length")
     for chain in sorted(chains, key=lambda c: c["index"]):
         result.note(f"{chain['index']:5d}  {chain['clock']:10s}  {chain['length']:6d}")
