@@ -166,17 +166,27 @@ $(OUT)/hold.odb: $(OUT)/hold.stamp
 	$(call run,hold_extract_check,env EXTRACT_STAGE=hold $(OPENROAD) flow/extract.tcl)
 	$(call hold_sessions,hold_check,hold,HOLD_FAIL_BELOW=0)
 
-# The check sessions must fail on the antenna stage's database, which the repair has not seen:
-# it has endpoints below zero and drivers above the slew margin.
-.PHONY: test-hold-check
+# The check sessions must fail on each of their three limits: on the antenna stage's database,
+# which the repair has not seen, for its hold misses, and with hold allowed down to -1 ns for its
+# drivers above the slew margin; on the hold stage's database, at the slow corner with 1 ns more
+# setup uncertainty (tests/cases/hold_setup_uncertainty.sdc), for its setup slack.
+.PHONY: test-hold-check hold-case-sessions
 test-hold-check:
-	@if $(MAKE) --no-print-directory hold-case-sessions > $(OUT)/logs/hold_case.log 2>&1; then \
-	  echo "hold_case: the check sessions passed the antenna stage's database"; exit 1; fi; \
-	grep -E "FLOW FAIL: hold: antenna .*(below 0|slew margin)" $(OUT)/logs/hold_case_*.log \
-	  || { echo "hold_case: no hold or slew failure"; exit 1; }
-.PHONY: hold-case-sessions
+	@if $(MAKE) --no-print-directory hold-case-sessions HOLD_CASE=hold_case HOLD_CASE_BELOW=0 > $(OUT)/logs/hold_case.log 2>&1; then \
+	  echo "hold_case: the check sessions passed the antenna stage's hold misses"; exit 1; fi; \
+	grep -E "FLOW FAIL: hold: antenna .* below 0$$" $(OUT)/logs/hold_case_*.log \
+	  || { echo "hold_case: no hold failure"; exit 1; }
+	@if $(MAKE) --no-print-directory hold-case-sessions HOLD_CASE=slew_case HOLD_CASE_BELOW=-1 > $(OUT)/logs/slew_case.log 2>&1; then \
+	  echo "slew_case: the check sessions passed the antenna stage's drivers above the slew margin"; exit 1; fi; \
+	grep -E "FLOW FAIL: hold: antenna .* drivers above the slew margin" $(OUT)/logs/slew_case_*.log \
+	  || { echo "slew_case: no slew failure"; exit 1; }
+	@if env THREADS=2 HOLD_PART=report HOLD_STAGE=hold HOLD_CORNER=slow HOLD_SDC=tests/cases/hold_setup_uncertainty.sdc \
+	  HOLD_FAIL_BELOW=0 HOLD_LIST=$(OUT)/reports/setup_case.list $(OPENROAD) flow/hold.tcl > $(OUT)/logs/setup_case.log 2>&1; then \
+	  echo "setup_case: the check session passed a negative setup slack"; exit 1; fi; \
+	grep -E "FLOW FAIL: hold: hold slow .* worst setup slack -" $(OUT)/logs/setup_case.log \
+	  || { echo "setup_case: no setup failure"; tail -n 5 $(OUT)/logs/setup_case.log; exit 1; }
 hold-case-sessions:
-	$(call hold_sessions,hold_case,antenna,HOLD_FAIL_BELOW=0)
+	$(call hold_sessions,$(HOLD_CASE),antenna,HOLD_FAIL_BELOW=$(HOLD_CASE_BELOW))
 
 $(OUT)/final.stamp: $(OUT)/hold.odb FORCE
 	$(call stamp,$(OUT)/hold.odb flow/final.tcl flow/gds.py $(CLOCK_LIB))
