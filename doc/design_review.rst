@@ -59,7 +59,9 @@ First review
        ``make scan-sim`` provisions a key in each group, runs an authenticated exchange on
        each port with ``scan_en`` toggling, enters test mode and unloads every chain of the
        stitched netlist, and finds no 32-bit slice of either key, its subkeys or its round
-       keys; ``make test-scan-sim`` shows the search fails when the key clear is tied off;
+       keys whose bits differ when the same run is made with a second key pair (a slice whose
+       bits are the same under both pairs is noted as a chance match of control state);
+       ``make test-scan-sim`` shows the search fails when the key clear is tied off;
        ``make check-test-entry`` (timing of the clear from the entry synchronizer to every key
        register)
    * - DR-6

@@ -508,3 +508,66 @@ overflowing edges, area the standard cell area in the database.
      - not run
      - not run
      - not run
+   * - seventh pass, global placement (:doc:`route_seventh`)
+     - -0.925
+     - -24.886
+     - +0.713
+     - not run
+     - not run
+     - 1,619,996
+   * - seventh pass, placement (:doc:`route_seventh`)
+     - -1.012
+     - -28.963
+     - +1.224
+     - not run
+     - not run
+     - 1,676,905
+   * - seventh pass, clock tree (:doc:`route_seventh`)
+     - +0.050
+     - 0.000
+     - +0.252
+     - not run
+     - not run
+     - 1,851,301
+   * - seventh pass, global route (:doc:`route_seventh`)
+     - -0.081
+     - -0.408
+     - +0.280
+     - 0
+     - not run
+     - 1,877,289
+   * - seventh pass, detailed route (:doc:`route_seventh`)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+   * - seventh pass, closure on extracted wires, before each round (:doc:`route_seventh`)
+     - +0.209, +0.567
+     - 0.000, 0.000
+     - +0.363, +0.363
+     - not run
+     - 0, 0
+     - not recorded
+   * - seventh pass, hold stage, each corner and mode alone, before and after (:doc:`route_seventh`)
+     - +0.566, +0.566
+     - not recorded
+     - -0.048, +0.030
+     - not run
+     - 0
+     - 1,879,867
+   * - seventh pass, sign-off of the base (:doc:`route_seventh`)
+     - +0.566
+     - 0.000
+     - +0.030
+     - 0
+     - 0
+     - 1,879,867
+   * - seventh pass, all-layer ECO revision, sign-off (:doc:`route_seventh`)
+     - +0.566
+     - 0.000
+     - +0.030
+     - not run
+     - 0
+     - 1,882,975

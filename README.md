@@ -9,56 +9,52 @@ design and an ECO revision that answers over-limit NTP clients with a RATE kiss-
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed base block without its power grid (`make image`'s commands on the
-database of the recorded run, runs/route_fifth.rst): key macros in the south of both short
+The picture is the routed base block without its power grid (`make image`'s commands on a copy
+of the recorded run's base database, runs/route_seventh.rst): key macros in the south of both short
 sides, the limiter table in the north-west, the two reply buffers in the north-east, logic in
 the center, MAC pins on the north edge and host pins on the south edge.
 
 ## Targets and results
 
-Seventh routed pass (runs/route_seventh.rst): the base of commit `418431b` with the hold stage of
-commit `45b9b7b` is signed off, **SIGNOFF PASS tsr** (28 checks passed): setup +0.566 / +2.315 /
-+3.159 ns (slow, typical, fast), hold +0.106 / +0.063 / +0.030 ns, 98,945 placed cells, 59.01%
-utilization, 55.3 mW, worst load 284.9 fF. Not yet recorded for it: the all-layer ECO
-revision's sign-off (running when the session ended), `make scan-sim` (one entry fails,
-signoff/pending) and `test-xsim` (its case script was mended after the run). The table below is
-still the sixth pass's, whose base and ECO revision (RTL of `ed5e75f`) both signed off; those
-databases carry the latency fault that `418431b` mends.
+Both revisions ship from the seventh routed pass (runs/route_seventh.rst): the base laid out
+from the RTL of commit `418431b` (flow through the antenna stage) with the hold stage and final
+stage of commit `5616ec9`, and the all-layer KoD revision made on that base by `make eco`. Both
+are signed off: **SIGNOFF PASS tsr** (28 checks) and **SIGNOFF PASS tsr_eco** (29
+checks). No layer of the earlier passes' databases is reused.
 
-The shipped revisions of the sixth pass were the base and the all-layer ECO revision (RTL and flow
-of commit `ed5e75f`). The ECO revision answers over-limit NTP clients with a
-RATE kiss-of-death (signed for authenticated clients). Its change list (flow/tsr/eco.tcl),
-applied to the base's routed database, added 259 instances (flags 40, decision 9, header
-overrides 172, identity 7, buffers 30, and one antenna diode) and moved none, against at most
-300; it takes the base's two spare occupancy flops. The metal-only change scripts
-(`make eco eco-signoff ECO_MODE=metal`, signoff/tsr_eco_metal.toml) stay in the tree outside
-make signoff and CI; they last bound every cell on the trial base of commit `fe152cb` and stop at
-binding on the bases since.
+The KoD revision answers over-limit NTP clients with a RATE kiss-of-death (signed for
+authenticated clients). Its change list (flow/tsr/eco.tcl), applied to the base's routed
+database, added 259 instances (flags 40, decision 9, header overrides 172, identity 7, buffers
+30, and one antenna diode) and moved none, against at most 300; it takes the base's two spare
+occupancy flops. The metal-only change scripts (`make eco eco-signoff ECO_MODE=metal`,
+signoff/tsr_eco_metal.toml) stay in the tree outside make signoff and CI; they last bound every
+cell on the trial base of commit `fe152cb` and stopped at binding on the sixth pass's base.
 
-Every figure in the table is from the sixth pass's recorded run.
+Every figure in the table is from the seventh pass's recorded runs (sign-off runs, and `make
+check-layout` on each revision with its sign-off parasitics).
 
-| target | specification | base | ECO revision | run |
+| target | specification | base | KoD revision | run |
 |---|---|---|---|---|
-| core clock, setup | 7.518 ns, slow corner, 5% OCV | +0.606 ns (slow), +2.269 (typical), +3.151 (fast) | +0.613 ns (slow), +2.269 (typical), +3.150 (fast) | sign-off `slack` |
-| core clock, hold | no violation at any corner | +0.029 ns (fast), +0.081 (typical), +0.135 (slow) | +0.031 ns (fast), +0.082 (typical), +0.135 (slow) | sign-off `slack` |
-| recovery and removal | met in both modes | met | met | sign-off `slack` |
-| shift mode | 20 MHz, both clocks | setup +4.088 ns (slow); hold as above | setup +4.088 ns (slow); hold as above | sign-off `slack` |
+| core clock, setup | 7.518 ns, slow corner, 5% OCV | +0.566 ns (slow), +2.315 (typical), +3.159 (fast) | +0.566 ns (slow), +2.315 (typical), +3.159 (fast) | sign-off `slack` |
+| core clock, hold | no violation at any corner | +0.030 ns (fast), +0.063 (typical), +0.106 (slow) | +0.030 ns (fast), +0.063 (typical), +0.106 (slow) | sign-off `slack` |
+| recovery and removal | met in both modes | met; worst removal +0.057 ns (shift mode, fast, `rst_fabric_n`) | met; worst removal +0.057 ns (shift mode, fast, `rst_fabric_n`) | sign-off `slack` |
+| shift mode | 20 MHz, both clocks | setup +4.135 ns (slow); hold as above | setup +4.134 ns (slow); hold as above | sign-off `slack` |
 | fabric clock | 10.0 ns | met in both modes at every corner | met in both modes at every corner | sign-off `slack` |
-| cells | about 30,000 (estimate) | planned 66,535 logic cells (first synthesis, doc/plan.rst); measured 71,853 logic cells, 77,793 synthesized, 98,943 placed | 72,335 logic cells, 78,235 synthesized, 99,202 placed | sign-off `size`, `placement` |
+| cells | about 30,000 (estimate) | planned 66,535 logic cells (first synthesis, doc/plan.rst); measured 71,853 logic cells, 77,793 synthesized, 98,947 placed | 72,335 logic cells, 78,235 synthesized, 99,206 placed | sign-off `size`, `placement` |
 | answered at full authenticated rate, both ports | 100% | 100% | 100% (revision bench) | bench `+test=workload` |
 | authenticated exchange latency | at most 81 cycles | 78 cycles | 78 cycles | bench `+test=latency` |
-| outline | die 4,037.04 x 1,345.68 um (5,432,000 to 5,433,000 um2) | 5,432,564 um2; core 3,976.32 x 1,285.20 um, 58.96% utilization | the base's | sign-off `goals`, `placement` |
-| ECO size | at most 300 instances added or moved | | 259 added, 0 moved; placement, clock tree, ports, pins, pin order, outline and TopMetal1 unchanged; grid shapes as the base | sign-off `goals`, `frozen` |
-| clock tree | plan's budget: mean insertion 3.5 ns, skew 0.75 ns at every corner | among `clk_core` flops, mean / skew: slow 2.751 / 0.694 ns, typical 1.727 / 0.432, fast 1.154 / 0.302; to macro clock pins 0.648 ns (slow); sign-off latency 2.620 ns | slow 2.751 / 0.694 ns, typical 1.727 / 0.432, fast 1.155 / 0.303; to macro clock pins 0.648 ns (slow), from the layout check on the revision; sign-off latency 2.620 ns; clock tree unchanged (`frozen`) | `make check-layout`, sign-off `clocks` |
-| clock-pin slew | 150 ps at typical | 84.3 ps (worst of 14,004 clock pins); 108 ps on the tree (project check) | 84.3 ps | sign-off `clocks`, `make check-layout` |
-| port skew | 500 ps with macros (1.5 ns in the shift mode) | 169 ps (functional mode), 345 ps (shift mode) | 169 ps (functional mode), 345 ps (shift mode) | sign-off `clocks` |
-| slew, load, fanout | Liberty and SDC limits | met; worst load 294.9 fF at the slow corner (300) | met; worst load 294.9 fF | sign-off `electrical` |
+| outline | die 4,037.04 x 1,345.68 um (5,432,000 to 5,433,000 um2) | 5,432,564 um2; core 3,976.32 x 1,285.20 um, 59.01% utilization | the base's; 59.07% utilization | sign-off `goals`, `placement` |
+| ECO size | at most 300 instances added or moved | | 259 added by the change list (sign-off's count 258), 0 moved; placement, clock tree, ports, pins, pin order, outline and TopMetal1 unchanged; grid shapes as the base's | sign-off `goals`, `frozen` |
+| clock tree | plan's budget: mean insertion 3.5 ns, skew 0.75 ns at every corner | among `clk_core` flops, mean / skew: slow 2.832 / 0.643 ns, typical 1.788 / 0.399, fast 1.207 / 0.270; to macro clock pins 0.526 ns (slow); sign-off latency 2.697 ns | slow 2.834 / 0.644 ns, typical 1.789 / 0.400, fast 1.207 / 0.269; to macro clock pins 0.527 ns (slow); sign-off latency 2.699 ns; clock tree unchanged (`frozen`) | `make check-layout`, sign-off `clocks` |
+| clock-pin slew | 150 ps at typical | 86.7 ps (worst of 14,004 clock pins); 117 ps on the tree (project check) | 86.7 ps; 117 ps on the tree | sign-off `clocks`, `make check-layout` |
+| port skew | 500 ps with macros (1.5 ns in the shift mode) | 163 ps (functional mode), 298 ps (shift mode) | 162 ps (functional mode), 299 ps (shift mode) | sign-off `clocks` |
+| slew, load, fanout | Liberty and SDC limits | met; worst load 284.9 fF at the slow corner (300); every net under 80% of the cells' slew limit on the flow's extraction (hold stage's check) | met; worst load 285.0 fF at the slow corner | sign-off `electrical`, flow/hold.tcl |
 | port buffers | a buffer at each switching port | every one | every one | sign-off `electrical` |
-| static IR drop | 3% per rail | 0.048% (0.57 mV) | 0.048% | sign-off `ir` |
-| power | | 54.6 mW in the bench workload (clock 20.6 mW) | 54.6 mW (clock 20.6 mW) | sign-off `power` |
+| static IR drop | 3% per rail | 0.054% (0.65 mV) | 0.054% | sign-off `ir` |
+| power | | 55.3 mW in the bench workload (clock 21.2 mW) | 55.3 mW (clock 21.2 mW) | sign-off `power` |
 | DRC, LVS, antenna, routing | clean | clean (kit's extra rules not run, as in a release of this size) | clean | sign-off `drc`, `lvs`, `antenna`, `routing` |
 | equivalence | with synthesis and with the RTL | both pass | both pass, against the patched RTL and its synthesis | sign-off `equiv`, `rtl` |
-| global route overflow | 0 | 0 | | *Sixth routed pass* |
+| global route overflow | 0 | 0 | | *Seventh routed pass* |
 | coverage | 90% lines and branches | 98.5% lines, 97.9% branches | 98.5% lines, 97.9% branches (revision bench) | sign-off `coverage` |
 | mutants | caught | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` |
 
@@ -111,15 +107,15 @@ The ECO revision's RTL change is a patch, eco/kod.patch, that make applies to a 
 The base carries 267 spare cells for the kiss-of-death (2 occupancy flops under the
 revision's register names, 227 gates, 34 buffers, 4 antenna diodes, and ties; *Spare cells for
 the kiss-of-death* in doc/plan.rst), placed by flow/spares.tcl after global placement, with one
-free site on each side of every spare gate, buffer and diode through every legalization. The
-recorded run above is the first recorded base with them. `make eco ECO_MODE=metal` makes the
-revision by rewiring them in metal and vias alone, so that both revisions would share the base
+free site on each side of every spare gate, buffer and diode through every legalization.
+`make eco ECO_MODE=metal` makes the revision by rewiring them in metal and vias alone, so that both revisions would share the base
 layers, and `signoff/tsr_eco_metal.toml` signs it off with the base layers frozen and no cell
 added or moved. That is release 1.2, and it is not signed off:
 
-- On this run's base the change list read 228 cells and stopped at binding: "FLOW FAIL: eco:
-  every spare sg13g2_or2_1 is taken before eco_decision_3". The mended dispatch also reads a
-  slot's over-limit flag through an inverted net, whose override is an OR gate, and each
+- On the sixth pass's base (flow of commit `ed5e75f`) the change list read 228 cells and
+  stopped at binding: "FLOW FAIL: eco: every spare sg13g2_or2_1 is taken before
+  eco_decision_3". It has not been run on the seventh pass's base, whose spare plan is the
+  same. The mended dispatch also reads a slot's over-limit flag through an inverted net, whose override is an OR gate, and each
   decision site holds one `nor2_1` and two `nor2b_1` spares, which fitted release 1.1's netlist
   alone. The sites need spares of both polarities, and then a new base.
 - On the trial base of commit `fe152cb` (no padding, release 1.1's RTL) it bound all 256 cells
@@ -135,41 +131,53 @@ base's.
 
 ## Closed and open
 
-Closed in this pass (*Sixth routed pass*):
+Closed in this pass (*Seventh routed pass*):
 
-- The four RTL faults above, each with a bench run or check that fails before the mend, on
-  both revisions, and the documents that state the mended rules.
-- Setup at the slow corner went from +0.111 ns (release 1.1) to +0.606 ns. The closure now
-  strengthens weak stages on the worst paths before its setup repair (*Worst-path trials*):
-  on this run's extraction it took the slow corner from -0.191 to +0.186 ns in its first round
-  (32 of 123 weak stages) and to +0.611 ns in its second (9 of 28).
-- The KoD revision that `make signoff` builds is the all-layer one, signed off by a
-  configuration it can pass (`signoff/tsr_eco.toml`: at most 300 instances added or moved,
-  placement, clock tree, pins and TopMetal1 frozen).
+- Replies lost at the reset latencies: `LAT_PLAIN` and `LAT_PTP` reset to 50 (commit
+  `418431b`, above), with `+test=late_reading` failing at 40 and passing at 50 on both
+  revisions, and both revisions laid out again from the mended RTL.
+- Hold at the ports: with the slow and fast corners in one session, the flow's hold repair read
+  a port budget's reference latency mixed between them and left input-port paths 0.035 ns short
+  at sign-off. The hold stage (flow/hold.tcl) judges every corner and mode alone on the routed
+  database and mends the misses with delay cells.
+- Slew margin on the routed database: the KoD revision's rerouting took a clock gate's enable
+  from 2.453 ns on the base to 2.643 ns, over the 2.507 ns limit. The hold stage now buffers
+  every driver above 80% of the standard cells' slew limit, and its check sessions fail if one is
+  left (`make test-hold-check` shows each of their limits fail on a bad input).
+- `make scan-sim` failed one entry on a chance match of control flops with a round-key slice. It
+  now runs every entry with a second key pair and counts a slice only where its bits differ.
 
 Open and noticed:
 
-- The metal-only revision (release 1.2) is not built: on this base its change list stops at
-  binding, since the mended dispatch also reads the over-limit flag through an inverted net,
-  whose override is an OR gate, and the decision sites hold only NOR spares (signoff/pending). The spare
-  plan needs spares of both polarities there, and a new base.
-- The worst load is 294.9 fF on `u_host.lim_seed[1]` at the slow corner, against 300.
-- Hold at the fast corner is +0.029 ns, on the scan link `u_host.g_port[1].u_ingress_lat.q[5]`
-  to `u_host.clock_id_hi[2]`.
+- The metal-only revision (release 1.2) is not built: on the sixth pass's base its change list
+  stopped at binding, since the mended dispatch also reads the over-limit flag through an
+  inverted net, whose override is an OR gate, and the decision sites hold only NOR spares
+  (signoff/pending). The spare plan needs spares of both polarities there, and a new base. It
+  has not been run on this pass's base.
+- The worst load is 284.9 fF on `u_host.lim_seed[30]` at the slow corner (285.0 fF on the
+  KoD revision), against 300.
+- Hold at the fast corner is +0.030 ns, on the scan link `g_port[0].u_parser.g_slot[0].t3[62]`
+  to `u_host.root_delay[28]`, and removal in the shift mode +0.057 ns on `rst_fabric_n`.
+- The KoD revision's layout has no hold stage of its own: its hold and slew are judged by its
+  sign-off run alone.
 - After a flush whose last sent reply's wire time ended in the cycle before it, `F` is set to
   that end instead of `w`. No launch can tell the difference, since every later `E` lies after
   `w`.
 - The flow's OpenSTA counts antenna diodes in a net's fanout, and sign-off does not, so the
   flow's fanout repair can add a buffer that sign-off would not ask for.
+- The SDCs give `test_mode` an input delay, which case analysis makes moot in both modes.
 
-What was run and what was not: the flow of `ed5e75f`, then the recorded `make signoff` (each
-revision's whole sign-off run, every own check, the layout check and test-mode entry check on
-both revisions, the ECO grid check, the pin order of both revisions, the hand-off views of both
-and their check), `make eco ECO_MODE=metal` on the same base, `make prove-predictor-mutant`
-(passes by k-induction in 5 minutes 12 seconds, after its miter took in the new offset
-register) and `make prove-predictor-mutant-bad` (fails at step 2, as it must). `signoff run
---release` was not run on this pass's databases. The picture is from `make image`'s two
-commands on a copy of the recorded base database, run by hand beside the make.
+What was run and what was not: the flow of `418431b` to the antenna stage, then at `5616ec9` the
+hold and final stages and `make signoff RECORD=1`, which signed off the base, ran every own check
+of the base beside it (its scan check still with the script that matched control state; rerun by
+hand at `dae6ce5`, where it passes) and laid out the KoD revision, whose sign-off run stopped on a
+malformed pending row. The revision's sign-off, own checks, hand-off views of both revisions and
+their checks and the pin order of both ran again at `cf54ee0` (the revision's sign-off run passed,
+26 minutes on 8 threads, alone). The base's row of runs/signoff.csv is from a second `signoff run
+--record` of the same base database (same figures) in a clone of `cf54ee0`. `signoff run
+--release` was not run. `make prove-predictor-mutant` last ran at `22ae758` (it passes); the
+predictor and its miter have not changed since. The picture is from `make image`'s two commands on
+a copy of the recorded base database.
 
 The project's own checks, each seen to fail on its bad input:
 
@@ -178,9 +186,10 @@ The project's own checks, each seen to fail on its bad input:
 | floorplan | `make check-floorplan`, `test-check-floorplan` | the outline frozen at RTL freeze, macros, channels, mouth density, pins, scan flops against the plan (the outline check was seen to fail on the database of the run of `57068cb`) |
 | layout | `make check-layout`, `test-checks` | utilization, ECO mouth density, pin sides and order, macro orientation, spacing and keep-outs, routing layers, clock tree, and the clock budget (mean insertion, skew, typical clock-pin slew) at the slow, typical and fast corners in both modes on extracted wires |
 | TopMetal2 | `make check-tm2`, `test-checks` | the kit's TM2.bR spacing on the GDS |
-| scan shift | `make scan-sim`, `test-scan-sim` | flushes and loads all eight chains of the netlist, and unloads them after an authenticated exchange and after captures in test mode, finding no key material, for three entries into test mode: with the clocks stopped, while they run, and with a key commit in flight (design review DR-5, R2-5, RM-1) |
+| scan shift | `make scan-sim`, `test-scan-sim` | flushes and loads all eight chains of the netlist, and unloads them after an authenticated exchange and after captures in test mode, finding no key material, for three entries into test mode: with the clocks stopped, while they run, and with a key commit in flight; each entry runs with two key pairs, and a slice counts only where its bits differ between them (design review DR-5, R2-5, RM-1) |
+| hold stage | `make hold` (check sessions), `test-hold-check` | each corner and mode alone on the routed database's extraction: no hold or removal slack below zero, no setup slack below zero, no driver above 80% of the cells' slew limit; cases: the unrepaired database (hold, and slew with hold allowed to -1 ns) and 1 ns more setup uncertainty |
 | test-mode entry | `make check-test-entry`, `test-check-test-entry` | every register load of both key clears is reached by a timed path from its domain's entry flops in the functional mode, with positive slack (synthesized netlist in CI; each routed revision at the slow and fast corners in `make signoff`), with a case that puts the core clear's gate on the `test_mode` pin |
-| four-state | `make xsim`, `test-xsim` | Icarus on the routed netlist from unknown state: no control output unknown after reset, and the ID register reads the revision's value (seen to fail on the ECO netlist against the base's value in the recorded make) |
+| four-state | `make xsim`, `test-xsim` | Icarus on the routed netlist from unknown state: no control output unknown after reset, and the ID register reads the revision's value (seen to fail on the ECO netlist against the base's value in the sixth pass's recorded make) |
 | pin order | `make check-pin-order`, `test-pin-order` | the pins of both revisions' final databases against doc/pin_order.rst, with a case that swaps two pins |
 | ECO grid | `make check-eco-grid`, `test-eco-grid` | the revision's supply shapes against the base's, with a case that moves one Metal5 strap |
 | hand-off views | `make check-handoff`, `test-check-handoff` | one revision's Liberty views against its flat timing on sign-off's parasitics at every corner, and its LEF against the final database, with cases that move one setup value and one pin |
@@ -226,10 +235,13 @@ matches nothing, an illegal macro or an unconnected supply), the floorplan check
 failing case, `signoff run --early` on the placed database, and the test-mode entry check on
 the synthesized netlist with its failing case. Build products go to build/; a
 stage is redone when the content of its inputs changes. `make signoff RECORD=1` also renews
-runs/signoff.csv. In the recorded run the flow to GDS took 3 hours 0 minutes on 11 threads
-(detailed routing 73 minutes, the closure's two rounds 70), the base's sign-off run 27 minutes
-with the own checks beside it, the all-layer revision's layout 53 minutes on 4 threads beside
-the base's sign-off, and the revision's sign-off run about 27 minutes (*Sixth routed pass*).
+runs/signoff.csv. In the seventh pass the flow took 3 hours 2 minutes to the antenna stage on
+12 threads (detailed routing 65 minutes, the closure's two rounds 61), the hold stage 17 minutes
+and the final stage 3; the base's sign-off run 22 minutes on 8 threads with the own checks
+beside it; the revision's layout 38 minutes on 8 threads (change list 36, final stage 2) and its sign-off run 26 minutes
+(*Seventh routed pass*). Each revision's sign-off run takes up to about 14 GB of memory; two
+of them side by side (one started by hand) on this 47 GB machine had one killed for lack of
+memory; `make signoff` runs them one after the other.
 
 ## Layout of the repository
 
