@@ -119,33 +119,25 @@ set_routing_layers -signal [join $signal_layers -]
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
-# The endpoints of every list, with their worst slack
-set worst [dict create]
-foreach list $::env(HOLD_LISTS) {
-  if {![file exists $list]} { fail "hold: no endpoint list $list" }
-  set channel [open $list]
-  foreach line [split [read $channel] \n] {
-    if {$line eq ""} continue
-    if {[llength $line] != 2} { fail "hold: unread line '$line' in $list" }
-    lassign $line pin slack
-    if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} { dict set worst $pin $slack }
+# The "pin value" lines of every list, each pin once with its worst value: the smallest hold
+# slack or the largest slew.
+proc worst_of_lists {lists what worse} {
+  set worst [dict create]
+  foreach list $lists {
+    if {![file exists $list]} { fail "hold: no $what list $list" }
+    set channel [open $list]
+    foreach line [split [read $channel] \n] {
+      if {$line eq ""} continue
+      if {[llength $line] != 2} { fail "hold: unread line '$line' in $list" }
+      lassign $line pin value
+      if {![dict exists $worst $pin] || [::tcl::mathop::$worse $value [dict get $worst $pin]]} { dict set worst $pin $value }
+    }
+    close $channel
   }
-  close $channel
+  return $worst
 }
-
-# The drivers above the slew margin in any session, each with its worst slew
-set slew_drivers [dict create]
-foreach list $::env(HOLD_SLEW_LISTS) {
-  if {![file exists $list]} { fail "hold: no slew list $list" }
-  set channel [open $list]
-  foreach line [split [read $channel] \n] {
-    if {$line eq ""} continue
-    if {[llength $line] != 2} { fail "hold: unread line '$line' in $list" }
-    lassign $line pin slew
-    if {![dict exists $slew_drivers $pin] || $slew > [dict get $slew_drivers $pin]} { dict set slew_drivers $pin $slew }
-  }
-  close $channel
-}
+set worst [worst_of_lists $::env(HOLD_LISTS) endpoint <]
+set slew_drivers [worst_of_lists $::env(HOLD_SLEW_LISTS) slew >]
 
 # One delay cell for the endpoints of each net, placed at their centre
 set groups [dict create]
