@@ -118,6 +118,11 @@ their sign-off parasitics; ``make check-handoff test-check-handoff`` passed the 
 check-handoff`` on the revision's views passed; ``make check-pin-order test-pin-order`` passed
 both revisions and failed the swapped pins.
 
+Commit ``98a8aa3`` reads the hold stage's two kinds of list with one procedure. ``make final
+THREADS=12`` in the same clone ran the hold stage again from the same antenna database and
+wrote a byte-identical hold database (the same SHA-256), so the final stage, GDS and netlist
+stood and the sign-off runs above are of the database that the committed flow makes.
+
 The base's row of runs/signoff.csv comes from ``signoff run signoff/tsr.toml --record`` on the
 same base database in a clone of ``cf54ee0`` (17:01 to 17:29, SIGNOFF PASS tsr, the same
 figures): the make's record of the base was reverted by hand before it was copied.
