@@ -127,4 +127,9 @@ The base's row of runs/signoff.csv comes from ``signoff run signoff/tsr.toml --r
 same base database in a clone of ``cf54ee0`` (17:01 to 17:29, SIGNOFF PASS tsr, the same
 figures): the make's record of the base was reverted by hand before it was copied.
 
-What was not run: ``signoff run --release``; the metal-only revision on this base.
+Release runs, in the same clone at ``bde3b0b`` on the same databases, one after the other:
+``signoff run signoff/tsr.toml --release`` (18:47 to 19:09) SIGNOFF PASS tsr, 29 checks with
+``record`` comparing runs/signoff.csv (17 items); ``signoff run signoff/tsr_eco.toml
+--release`` (19:10 to 19:36) SIGNOFF PASS tsr_eco, 30 checks (``record`` 18 items).
+
+What was not run: the metal-only revision on this base.

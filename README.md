@@ -175,9 +175,11 @@ malformed pending row. The revision's sign-off, own checks, hand-off views of bo
 their checks and the pin order of both ran again at `cf54ee0` (the revision's sign-off run passed,
 26 minutes on 8 threads, alone). The base's row of runs/signoff.csv is from a second `signoff run
 --record` of the same base database (same figures) in a clone of `cf54ee0`. `signoff run
---release` was not run. `make prove-predictor-mutant` last ran at `22ae758` (it passes); the
-predictor and its miter have not changed since. The picture is from `make image`'s two commands on
-a copy of the recorded base database.
+--release` on both revisions' databases, in the same clone at `bde3b0b`, passed: SIGNOFF PASS tsr
+(29 checks, its record compared with runs/signoff.csv) and SIGNOFF PASS tsr_eco (30 checks). `make
+prove-predictor-mutant` last ran at `22ae758` (it passes); the predictor and its miter have not
+changed since. The picture is from `make image`'s two commands on a copy of the recorded base
+database.
 
 The project's own checks, each seen to fail on its bad input:
 
